@@ -1,0 +1,33 @@
+source flow/libraries.tcl
+
+set build $::env(FLOW_BUILD)/ocu_slice
+read_db $build/2_floorplan.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2 and straps on M5 and M6, whose M6 straps are the supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the macros' M4 supply rails join the M5 straps that cross them
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $build/3_pdn.odb
