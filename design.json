@@ -24,6 +24,7 @@
     "rtl/ocu_spec_table.sv",
     "rtl/ocu_fe_out.sv",
     "rtl/ocu_predicate.sv",
+    "rtl/ocu_dr_port.sv",
     "rtl/ocu_cluster.sv"
   ],
   "inc": [],
@@ -45,10 +46,24 @@
       "tb/ocu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/ocu_vectors.hex"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random_stall +seed=2 +cluster=1",
+      "+test=random_config +seed=3 +cluster=3",
+      "+test=reset +seed=4 +cluster=2",
+      "+test=cluster +seed=5",
+      "+test=meet +seed=6",
+      "+test=review +seed=7",
+      "+test=predicate +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=vectors",
+      "+test=random +seed=10 +cluster=2"
     ]
   },
   "spec": "doc/interface.rst",

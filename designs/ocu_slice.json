@@ -41,15 +41,31 @@
       "rtl/ocu_spec_table.sv",
       "rtl/ocu_fe_out.sv",
       "rtl/ocu_predicate.sv",
+      "rtl/ocu_dr_port.sv",
       "rtl/ocu_cluster.sv",
       "tb/ocu_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "instance": "dut.u_slice0",
+    "data": [
+      "tests/cases/ocu_vectors.hex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random_stall +seed=2 +cluster=1",
+      "+test=random_config +seed=3 +cluster=3",
+      "+test=reset +seed=4 +cluster=2",
+      "+test=cluster +seed=5",
+      "+test=meet +seed=6",
+      "+test=review +seed=7",
+      "+test=predicate +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=vectors",
+      "+test=random +seed=10 +cluster=2"
+    ],
+    "instance": "dut.u_slice0"
   },
   "spec": "doc/interface.rst",
   "model": "model/ocu_model.py",

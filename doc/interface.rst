@@ -175,7 +175,9 @@ extra_passes = 0. Stalls for update drains and for a summary clear are not count
 
 Throughput and latency. With no summary updates and no second bank cycles, the cluster accepts one request
 in every cycle in which ``cc_vrd_ready`` is high, and the verdict of a request accepted in cycle n is valid
-on ``cc_vrd_`` in cycle n + 6 at the latest (at most 8 is the specification's bound). With summary updates
+on ``cc_vrd_`` in cycle n + 7 (at most 8 is the specification's bound). The cycle that the plan's
+pipeline lacks is spent on a landing register for the slice verdicts at the spine, since the slices lie up to
+100 um from the merge. With summary updates
 on every beat of every depth-result link, the cull side gives bank cycles to update drains. The cull rate
 must then stay at or above 40% and the latency at or below 32 cycles; the bench's second workload phase
 measures both.
@@ -238,9 +240,11 @@ Commands take effect in the order in which they are accepted.
      - none
      - accepted and ignored
 
-Bits that a command does not use are ignored. ``cmd_ready`` is low while the command in the decode
-register cannot go on: a DRAW while the ``fe_`` output has no room, a QUERY_END while the retire queue
-holds 64 entries.
+Bits that a command does not use are ignored. A DRAW cannot go on while the ``fe_`` output has no room,
+and a QUERY_END while the retire queue holds 64 entries. The command path holds up to two DRAW,
+QUERY_BEGIN or QUERY_END commands that wait, and ``cmd_ready`` is low while it holds two. CONFIG_WRITE and
+SUMMARY_CLEAR never wait: they take effect when accepted, also ahead of waiting commands, since their
+effect on the coarse-cull requests is not ordered with draws and queries.
 
 Configuration registers
 -----------------------
@@ -271,8 +275,8 @@ Configuration registers
 
 Writes to other addresses and other bits are ignored. The cull-affecting configuration (cull_enable,
 compare_greater and the summary epoch) is stamped on each request when it is accepted, and every slice
-tests that request under the stamped values. The spine keeps cull_enable with the request's tag; the
-compare direction and the epoch travel to the slices with the request.
+tests that request under the stamped values. The spine keeps cull_enable and the tag; the compare
+direction and the epoch travel to the slices with the rest of the request.
 
 Front-end link (``fe_data``)
 ----------------------------
@@ -297,7 +301,11 @@ Front-end link (``fe_data``)
      - the draw's id
 
 Every DRAW gets exactly one verdict of kind 0, 1 or 2, in command order. A draw that got kind 2 gets at
-most one replay (kind 3) later, and never before its kind 2 verdict has been accepted on ``fe_``. A
+most one replay (kind 3) later, and never before its kind 2 verdict has been accepted on ``fe_``. A release
+sends nothing on ``fe_``: the front end keeps a kind 2 draw pending until its replay arrives or the query
+result with its sequence number arrives on ``qr_`` with a zero sum. A nonzero sum means that exactly one
+replay follows for each such draw, possibly after the result. Replays leave in the order of the retires
+that caused them. A
 speculatively culled draw that gets no replay stays culled. The order of a replay relative to the verdicts
 of later draws, and among the replays of one retire, is free.
 
@@ -347,6 +355,11 @@ depth-test unit must not hold updates that are four clears old.
 Every depth-test unit sends, for each query, the sample beats of that slot and then exactly one end beat,
 which may carry samples (a zero mask is allowed).
 
+Within one epoch and one compare direction, the depth-test unit's bounds of a tile only tighten (under
+compare less both bounds only fall, under compare greater they only rise). A request that still uses a
+tile's summary from before an update therefore culls less, never wrongly, which is why the order between
+an update and the requests in flight with it is left free (see Cases where requests meet).
+
 Query result (``qr_data``)
 --------------------------
 
@@ -394,13 +407,20 @@ reset. The head of the queue retires as follows:
 1. The spine asks every slice for the head's slot.
 2. Each slice answers once the slot's end flag is set and no beat of that slot is in its pipeline. The
    answer is the slot's count, and the readout leaves the slot reading zero and its end flag clear.
-   A readout takes the count memory's read port for one cycle, during which the slice's ``dr_ready`` is low.
+   A readout takes the count memory's read port for one cycle, which costs the slice's depth-result
+   link at most one beat.
 3. Once all four answers are in and ``qr_`` can take the result, the spine sends the sum on ``qr_``, writes
    the volume's visibility bit (1 when the sum is nonzero), pops the queue and resolves the speculation
    table entries tagged with the head's sequence number: sum zero releases them, sum nonzero replays them.
 
 A retire request for a slot whose end beat has not arrived waits for it. The retire order is the order of
-the QUERY_END commands, whatever order the end beats arrive in.
+the QUERY_END commands, whatever order the end beats arrive in. At most one query result leaves every two
+cycles.
+
+The front end reuses a slot only after the query result of its previous use has been accepted on ``qr_``.
+A QUERY_END for an open slot therefore never finds the retire queue full (at most 63 other slots can be
+queued); the queue fills only when QUERY_END commands arrive for slots that are not open, which the
+cluster accepts and queues like any other.
 
 Predicated draws
 ----------------
@@ -415,8 +435,11 @@ draw and that has not retired:
   or the table is full, the draw is rendered. Otherwise it is culled speculatively (kind 2, seq S) and
   entered in the table tagged S.
 
-A draw that is inside an open query is never culled speculatively, because a later replay would put its
-samples after that query's end beats. A draw whose decision overlaps the retire of its query S takes that
+Whether a slot is open is judged at the draw's place in the command order: QUERY_BEGIN and QUERY_END
+commands accepted after the draw do not change its decision. A draw that is inside an open query is never
+culled speculatively, because a later replay would put its samples after that query's end beats. A draw
+is sent back for rendering (replayed) only when no query was open at its decision, and its replayed samples
+count toward no query: the depth-test units send the replayed draw's results with sample_valid low. A draw whose decision overlaps the retire of its query S takes that
 retire's result directly: render when the sum is nonzero, cull (final) when it is zero. No table entry is
 written for it, and no entry is ever left tagged with a sequence number that has retired.
 
@@ -459,8 +482,9 @@ Cases where requests meet
    * - case
      - outcome
    * - update and cull read of one tile
-     - A request accepted on ``cc_req_`` in cycle n sees every update accepted on ``drK_`` in cycle n - 2
-       or earlier. For a later update the order is free: the request uses either summary of that tile.
+     - A request accepted on ``cc_req_`` in cycle n sees every update accepted on ``drK_`` in cycle n - 300
+       or earlier. For a later update the order is free: the request uses the tile's summary from before
+       or after it.
    * - two updates to one tile
      - The later one on ``drK_`` wins, for the bank and for every request that sees both.
    * - two updates to one word
@@ -485,7 +509,7 @@ Cases where requests meet
    * - speculation table full
      - The draw is rendered.
    * - retire queue full
-     - ``cmd_ready`` stays low for a QUERY_END until the head retires.
+     - The QUERY_END waits until the head retires; ``cmd_ready`` falls once two commands wait.
    * - ``cc_vrd_ready`` low for long
      - Verdicts wait in order; ``cc_req_ready`` falls once the verdict space is taken. Nothing is lost.
    * - ``fe_ready`` low for long
@@ -515,8 +539,8 @@ Slice ports
      - straps
    * - ``cull_valid``, ``cull_data``
      - in
-     - 1, 51
-     - request: ``{epoch[1:0], compare_greater, request[47:0]}``
+     - 1, 41
+     - request without its tag: ``{epoch[1:0], compare_greater, request[37:0]}``
    * - ``cull_credit``
      - out
      - 1

@@ -33,9 +33,9 @@ package ocu_pkg;
   localparam int VRD_EXTRA_LSB = 0;
 
   // slice request and slice verdict
-  localparam int CULL_BITS = 51;
-  localparam int CULL_GREATER_BIT = 48;
-  localparam int CULL_EPOCH_LSB = 49;
+  localparam int CULL_BITS = 41;
+  localparam int CULL_GREATER_BIT = 38;
+  localparam int CULL_EPOCH_LSB = 39;
   localparam int SV_BITS = 6;
   localparam int SV_OCCLUDED_BIT = 5;
   localparam int SV_TILES_LSB = 1;
