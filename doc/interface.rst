@@ -241,8 +241,9 @@ Commands take effect in the order in which they are accepted.
      - accepted and ignored
 
 Bits that a command does not use are ignored. A DRAW cannot go on while the ``fe_`` output has no room,
-and a QUERY_END while the retire queue holds 64 entries. The command path holds up to two DRAW,
-QUERY_BEGIN or QUERY_END commands that wait, and ``cmd_ready`` is low while it holds two. CONFIG_WRITE and
+and a QUERY_END while the retire queue holds 64 entries. The command path holds up to three DRAW,
+QUERY_BEGIN or QUERY_END commands that wait (the decode register, one waiting entry and the port
+register), and ``cmd_ready`` is low while the waiting entry is taken. CONFIG_WRITE and
 SUMMARY_CLEAR never wait: they take effect when accepted, also ahead of waiting commands, since their
 effect on the coarse-cull requests is not ordered with draws and queries.
 
@@ -509,7 +510,8 @@ Cases where requests meet
    * - speculation table full
      - The draw is rendered.
    * - retire queue full
-     - The QUERY_END waits until the head retires; ``cmd_ready`` falls once two commands wait.
+     - The QUERY_END waits until the head retires; ``cmd_ready`` falls once a second command waits
+       behind it, and a third may already stand in the port register.
    * - ``cc_vrd_ready`` low for long
      - Verdicts wait in order; ``cc_req_ready`` falls once the verdict space is taken. Nothing is lost.
    * - ``fe_ready`` low for long

@@ -1,0 +1,266 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases
+through it and recomputing its budgets. Findings R1 to R14 come from the review of the first plan, and
+R15 to R20 from the review of the specification built on it. R21 to R24 are architecture changes made
+while the RTL was written and measured, and F1 to F4 are the findings of the protocol models (*Protocol
+models*, section Findings). Each finding below was fixed in the plan or the specification as stated, and
+no requirement was eased. A covering run written as ``+test=NAME`` is a run of the top-level testbench.
+``make model`` runs the Murphi models and ``make model-seeds`` shows that each seeded error is found, and
+``make slice-place`` and ``make cluster-place`` run each level through detailed placement. A run that does
+not exist yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Conflict-free requests every cycle read all four single-port banks, and an update needs a read
+       and a write of its bank. One update every fourth beat held the cull rate to 87.5% at best (50%
+       under the first stall rule), and request-to-verdict grew past 8 cycles.
+     - Updates wait in an 8-entry buffer that every lane reads and that drains into unused bank cycles,
+       merging the halves of a word. The locked figures are measured without updates, and the cull rate
+       and latency with updates are stated in *Interface and behaviour*, section Coarse-cull verdict.
+     - * ``+test=workload``, both phases
+       * ``+test=review``, aligned requests every cycle with every update to one bank
+   * - R2
+     - high
+     - BEGIN(0, bv 7), END(0), BEGIN(1, bv 7), END(1), DRAW D on bv 7. D is culled speculatively, slot 0
+       retires with sum 0 and releases D, and slot 1 retires with sum 500 and replays nothing. D is
+       never drawn.
+     - No pending flag per volume. D waits on the youngest ended query on its volume, its table entry is
+       tagged with that query's retire sequence number, and a retire resolves only its own tag.
+     - * ``+test=review``, this sequence
+       * ``make model``, message model with two queries on one volume
+       * ``make model-seeds``, seed ``messages_release_by_volume``
+   * - R3
+     - medium
+     - A draw on bv 7 reads the predicate state in the cycle in which the query on bv 7 retires and
+       scans the table. Its entry is written after the scan and is never resolved, and 16 such draws
+       disable speculation for good.
+     - A draw in the decision stages whose tag equals the retiring sequence number takes the retire's
+       result directly.
+     - * ``+test=review``, a draw on the retiring volume in each cycle from two before to two after
+         the retire
+       * ``make model``, pipeline model
+       * ``make model-seeds``, seed ``pipeline_no_retire_result``
+   * - R4
+     - high
+     - Request R (tx0 = 5) takes two bank passes in slices 1 to 3 and one in slice 0. A direction change
+       between them tests R under less in slice 0 and under greater in slice 1, and R is culled although
+       neither direction alone culls it.
+     - Direction, cull enable and summary epoch are stamped on each request at the north register and
+       carried on ``cull_``. A change applies to requests accepted after its cycle.
+     - * ``+test=review``, unaligned requests with a direction change in each cycle of a request's
+         flight
+       * ``+test=random_config``
+   * - R5
+     - high
+     - The sweep wrote 0xFFFF to both bounds, so under the greater compare every untouched tile culled
+       every primitive. An update after a depth-buffer clear could also wait for its bank while a
+       request read the old summary and was culled.
+     - Reset and clear write the neutral summary. During a clear, unswept words test visible. A cull
+       read takes a buffered update of its tile in place of the bank's word.
+     - ``+test=review``, greater compare after reset on untouched tiles, occluder then clear then
+       farther primitive, update pending while a cull reads its tile
+   * - R6
+     - medium
+     - A retire request for slot 9 waits in the slice. The readout takes the read port before the end
+       beat's write lands and returns the count without its 40 samples. A reused slot with no samples in
+       one slice returns the previous query's count.
+     - The end flag is set once the end beat's write is complete, the readout waits until no beat of the
+       slot is in the pipeline, and a fresh flag makes an untouched slot read zero.
+     - ``+test=review``, retire ahead of an end beat with samples at offsets 0 to 3 cycles, reused slot
+       with no samples in one slice
+   * - R7
+     - low
+     - A query left open for 2^40 samples wraps its count, possibly to zero, and its draws are released.
+     - The count saturates at 2^40 - 1.
+     - proof of the saturating add (planned)
+   * - R8
+     - medium
+     - With spine chains 0 to 3 and slice K chains 4K to 4K+3, slice 0 and the spine both drive
+       ``scan_out[3:0]`` and ``scan_out[19:16]`` has no driver.
+     - Slice K takes chains 4K+4 to 4K+7.
+     - * ``make scan-sim``, shift through all 20 chains of the placed netlists
+       * ``make check-floorplan``, chains
+   * - R9
+     - medium
+     - The outline was sized before the SDFH swap, so with 4,000 flops the placed slice started at 56.6%
+       instead of 52%, and the utilization measure was not stated.
+     - Utilization is the cell area after the swap over the core less macros and halos, and the outline
+       is sized from the synthesized area plus the swap's growth.
+     - * ``make slice-place``, floorplan stage: 52.0%
+       * ``make check-floorplan``, utilization of the placed slice
+   * - R10
+     - medium
+     - The slice's units add up to about 9,000 to 13,000 cells at 8 lanes, half the planned 24,000, and
+       ``CULL_LANES`` cannot exceed 8. An outline sized at 52% for the real count would not hold the
+       macro arrangement.
+     - The first synthesis count decides. The lanes stay at 8, the planned size is corrected to the
+       count, and the outline and macro arrangement follow it. No logic is added to reach a size.
+     - * synthesis of the current RTL, 13,974 cells at 8 lanes (first synthesis 14,190), in
+         ``make slice-place`` (*Design plan*, section Slice outline)
+       * ``make check-floorplan``
+   * - R11
+     - medium
+     - At FF a 40 ps SRAM offset shrank to about 24 ps against the macros' derated 55 ps hold, about -20
+       ps on each of about 1,750 SRAM inputs. The boundary hold figure left out the derate on the clock
+       path that is not common, about 25 ps.
+     - The SRAM offset is 50 ps at SS, and each SRAM input leaves room for two hold buffers. The spine's
+       boundary registers for slice K hang on the branch that feeds slice K. Both hold budgets are
+       derived at FF with derates in *Design plan*, section Clocking.
+     - * ``make slice-route``, hold at FF in ``func`` and the hold-buffer share of the routed slice
+       * hold at FF in ``func`` and ``shift`` at the top and flat (planned)
+   * - R12
+     - medium
+     - 175 mW on 200 x 250 um, scaled from 1.3% at 1.6 W/mm2, gives 2.8 to 3.4% of drop in the top at a
+       50 um supply pitch, against a 2% share, while a block's own drop is about 0.2% against 1%.
+     - The split is 0.75% in the slice and 2.25% in the top. The top is fed at M9 supply points on a 40
+       um pitch for each rail.
+     - IR run of the top, first on the grid alone (planned)
+   * - R13
+     - medium
+     - The spine has 32 or more clock gates. A hand-built trunk with listed nets leaves the gated
+       branches unbalanced (84 ps measured on a 72-gate ASAP7 block), against the spine's 25 ps spread.
+     - The trunk and H end at tap buffers. The tree builder makes each leaf tree with every gated net
+       listed, and leaf nets that miss the spread get buffers after the tree.
+     - flat clock report, spine spread and total skew at SS and FF (planned)
+   * - R14
+     - low
+     - With fewer than 8 lanes a 16 x 8 request gives a slice 8 tiles and takes two cycles, so the
+       one-per-cycle figure fails.
+     - The throughput figure is defined for requests that give each slice at most ``CULL_LANES`` tiles.
+     - ``+test=workload``
+   * - R15
+     - high
+     - BEGIN(0), END(0) on bv 7, BEGIN(1), DRAW D on bv 7. D is culled speculatively on slot 0. Slot 0
+       retires nonzero and D is replayed after END(1), so D's samples are missing from slot 1's count.
+     - A draw that matches a queued query while any slot is open is rendered.
+     - * ``+test=predicate``, a draw inside an open query predicated on an older ended query
+       * ``make model``, message model
+       * ``make model-seeds``, seed ``messages_open_query_ignored``
+   * - R16
+     - high
+     - Tile T holds zmax 0x1000. A SUMMARY_CLEAR sweeps T to neutral, and then an update of T from the
+       old depth buffer, still on the link or in the update buffer, writes 0x1000 back. A request at z
+       0x8000 in the new frame is culled.
+     - The depth-result beat carries a 2-bit summary epoch (118 bits in all). Updates of an old epoch
+       are discarded, buffered ones too, and a drain in flight is cancelled when the sweep starts.
+     - * ``+test=meet``, old-epoch updates on the links and in the buffer across a clear
+       * ``+test=review``
+       * ``+test=random_config``, updates of other epochs
+   * - R17
+     - medium
+     - The slices reach the top as abstracts with no power of their own, so the top's IR run sees only
+       the spine's 15 mW of the 175 mW and reads a drop far below the real one.
+     - Each slice instance counts with at least 40 mW in the top's IR run, set in the top's sign-off
+       configuration. It stays listed as pending until that run exists.
+     - IR run of the top (planned)
+   * - R18
+     - high
+     - ``fe_ready`` is held low while slot 0 retires nonzero. The replay of draw D leaves ahead of D's
+       speculative-cull verdict, and the front end gets a replay of a draw that it has not seen culled.
+     - A replay is sent only after its speculative-cull verdict has been accepted on ``fe_``.
+     - * ``+test=predicate``, a replay with ``fe_ready`` held low across the retire
+       * ``make model``, message model
+       * ``make model-seeds``, seed ``messages_replay_before_verdict``
+   * - R19
+     - medium
+     - The visibility bits behind clock gates had no reset value. After a reset in mid-traffic a group
+       that is not written keeps a 0, and a predicated draw on that volume with no queued query is
+       culled for good.
+     - Every bit resets to visible, and each group's clock gate is enabled during reset.
+     - ``+test=reset``, a volume whose bit is zero before a reset in mid-traffic
+   * - R20
+     - high
+     - The cluster did not know which tile rows it owns, so each of the four clusters tested every row
+       of a request against its own summaries.
+     - A 2-bit ``cluster_id`` strap is used by tile enumeration. The testbench runs all four values.
+     - ``+test=cluster``, the strap at each of its four values
+   * - R21
+     - high
+     - The first plan's rule, that a cull sees every update accepted before its bank read, held cull
+       requests while an update waited outside the update buffer. With updates on every beat the cull rate
+       fell from 51% to 1.4%.
+     - The order of an update and the requests in flight with it is free, since within one epoch and
+       compare direction a tile's bounds only tighten and an older summary culls less. A request sees
+       every update accepted 300 or more cycles before it. The update buffer stalls the cull side from
+       seven entries. R5's case across a clear is met by the epoch of R16.
+     - * ``+test=workload``, second phase: 51.1%, 18 cycles
+       * ``+test=meet``, update and cull read of one tile
+       * ``+test=review``, R1 and R5 cases
+   * - R22
+     - medium
+     - In the plan's pipeline the merge took the slice verdicts straight from ``sv_``, so a crossing of
+       up to 100 um and the merge logic shared one cycle, against the flop-to-flop rule for the boundary.
+     - A landing register at the spine takes the slice verdicts, and the merge goes into the ``cc_vrd_``
+       port register one edge later. The verdict is valid in cycle n + 7, within the bound of 8.
+     - * ``+test=workload``, ``cull_latency_cycles`` 7
+       * ``make cluster-place``, setup at SS
+   * - R23
+     - medium
+     - A flop in front of the bank pins would add a cycle, and with the landing register the latency
+       would reach the bound of 8.
+     - About 13 gate levels of tile enumeration and request, sweep or update selection stand between
+       the slice port registers and the bank pins. Hold at the SRAM inputs is helped, and setup has
+       120 ps at placement.
+     - * ``make slice-place``, setup at SS
+       * ``+test=workload``, ``cull_latency_cycles`` 7
+   * - R24
+     - medium
+     - ``cmd_ready`` comes from a flop, so it falls a cycle after a DRAW or QUERY_END stalls, and the
+       first rule (ready low while the decode register cannot go on) left the command taken in that
+       cycle no place. A CONFIG_WRITE behind a stalled draw was held with it.
+     - Three commands can wait on ``cmd_`` (the decode register, one waiting entry and the port
+       register), and ``cmd_ready`` is low while the waiting entry is taken. CONFIG_WRITE and SUMMARY_CLEAR never wait and take effect ahead of waiting
+       commands.
+     - * ``+test=predicate``, full retire queue with a configuration write, a clear and draws behind
+         the waiting QUERY_END
+       * ``+test=backpressure``, ``fe_ready`` low for long
+   * - F1
+     - high
+     - A draw culled speculatively on slot 0 is replayed while slot 1 is open, and slot 1 counts its
+       samples although no draw was issued inside it.
+     - A replayed draw's samples count toward no query, and a draw is culled speculatively only while no
+       slot is open.
+     - * ``make model``, message model
+       * ``make model-seeds``, seed ``messages_replay_counted``
+       * ``+test=predicate``, replay outside every query
+   * - F2
+     - high
+     - A draw in D1 while R2 pops its only match selects the popped entry, and D3 writes a table entry
+       tagged with the retired sequence number.
+     - The head popped in the draw's search cycle is masked from the search, and the draw reads the new
+       visibility bit.
+     - * ``make model``, pipeline model
+       * ``make model-seeds``, seed ``pipeline_search_includes_popped``
+       * ``+test=review``, a draw on the retiring volume in each cycle around the retire
+   * - F3
+     - high
+     - A QUERY_END right behind a draw clears the open slot while the draw is in D2, so D3 culls the
+       draw speculatively and its replay comes after that query's end.
+     - The open-slot test is sampled in D1 with the draw and carried to D3.
+     - * ``make model``, pipeline model
+       * ``make model-seeds``, seed ``pipeline_open_count_in_d3``
+       * ``+test=predicate``, QUERY_END behind a draw
+   * - F4
+     - medium
+     - A release sends nothing on ``fe_``, and the query result that makes a speculative cull final
+       travels on ``qr_``, which is not ordered with ``fe_``. A front end that drops the draw on its cull
+       verdict finds no draw when the replay comes.
+     - The front end keeps a kind 2 draw pending until its replay or a zero query result with its
+       sequence number (*Interface and behaviour*, section Front-end link).
+     - * ``make model``, message model
+       * ``+test=predicate``, release on a zero sum
+
+The first revision of the rule allowed two waiting commands, while the registered ``cmd_ready`` lets a
+third into the command port register. The ``predicate`` run failed on that case until the specification
+was corrected to three.

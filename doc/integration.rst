@@ -1,0 +1,196 @@
+Integration notes
+=================
+
+The cluster is handed to chip integration as one hardened top, ``ocu_cluster``, which contains four placed
+copies of the hardened slice ``ocu_slice``. The GPU places four clusters, each strapped with its own
+number. The ports and their behaviour are specified in *Interface and behaviour*, and the floorplan,
+clocking and power grid in *Design plan*. These notes collect what the chip needs to place, power, clock
+and test the cluster, and what the top needs to place the slices.
+
+Outline and pins
+----------------
+
+The cluster's die is 187.200 x 228.150 um, with its core 1.08 um inside the die on every side. The
+``cc_``, ``cmd_`` and ``fe_`` links, ``clk``, ``rst_n`` and ``cluster_id`` sit on the north edge at the
+spine, and ``qr_`` and the scan ports on the south edge. The ``drK_`` pins sit on the west edge for K = 0
+and 1 and on the east edge for K = 2 and 3, level with the depth-result pins of slice K. Signals are routed
+up to M7, and M8 and M9 carry power.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - content
+     - state
+   * - LEF abstract
+     - slice
+     - outline, pins on M4 and M6 (west edge) and on the east edge, obstruction on M1 to M6, supply pins
+       on the M6 straps
+     - built by ``make slice-views`` from the placed slice
+   * - Liberty, SS, TT and FF
+     - slice
+     - timing model of the slice, one file per corner, each written in its own session
+     - built by ``make slice-views`` from the placed slice, with estimated parasitics
+   * - LEF abstract and Liberty
+     - top
+     - the cluster as one block, signal pins to M7, supply points on M9
+     - not built yet
+   * - netlist
+     - slice and top
+     - final Verilog of each level after routing and ECO
+     - not built yet
+   * - SPEF
+     - slice and top
+     - extracted parasitics, one set of ASAP7 extraction rules for every corner
+     - not built yet
+   * - SDC
+     - slice and top
+     - one file per level and mode (``func``, ``shift``), in ps and fF
+     - in the repository
+   * - GDS
+     - slice and top
+     - layout, with the SRAM macros streamed as empty cells
+     - not built yet
+   * - flat clock report
+     - both
+     - insertion at every slice flop, spine flop and SRAM clock pin, and the skew, at SS and FF
+     - not built yet
+
+The Liberty views are written from an SDC without a driving cell on the clock port, because the timing
+model would otherwise count that cell (about 25 ps) into every arc and make hold at the top look better
+than it is. Each corner is written in its own session, since with several corners loaded the fast view
+takes the slow clock-to-output. The slice's views from placement serve the top's early stages only. A top
+balanced to a placed slice's clock latency misses hold against the routed slice, so the top's tree and
+its final timing use the views of the routed slice.
+
+The GDS holds no layout for the SRAMs. The chip's final merge must supply the macro layouts for
+``fakeram_256x64`` and ``fakeregfile_64x64``, and every timing figure that rests on their typical-only
+Liberty is an estimate.
+
+Clock
+-----
+
+The cluster has one clock pin, ``clk``, on the north edge at the spine centre line. The insertion from that
+pin is planned at 420 ps at SS to the spine's flops and the slices' flops, with every sink at most 595 ps,
+so that the cluster lines up with the neighbouring depth-test units. The skew across both levels, SRAM
+clock pins included, is at most 100 ps at every corner.
+
+Inside the cluster, the clock latency at each slice clock pin is 170 ps at SS, the four pins within
+10 ps, and about 102 ps at FF. The slice's own tree adds 250 ps to its flops and 200 ps to its SRAM clock
+pins at SS. The slice's Liberty carries its internal insertion in its arcs, so the top is timed from the
+slice pin. The measured latency at each slice pin is taken from the flat clock report.
+
+Slice budgets
+-------------
+
+The slice is signed off alone against the input and output delays of its ports and the clock latency at
+its clock pin, and the same budgets are checked in flat timing in each of the four placed contexts. The
+budgets are given in *Design plan*, section Slice budgets. Every slice port is driven by or lands on a
+flop within 20 um of its pin, with no logic between, and no path passes combinationally through a slice.
+Hold on the crossings is repaired at the receiving end, inside the slice for its inputs and in the top
+for the spine's boundary inputs.
+
+Placement of the slices
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - position
+     - orientation
+     - spine-facing edge
+     - outboard edge (``dr_`` pins)
+   * - ``u_slice0``
+     - west column, north
+     - MY
+     - east
+     - west
+   * - ``u_slice1``
+     - west column, south
+     - MY
+     - east
+     - west
+   * - ``u_slice2``
+     - east column, north
+     - R0
+     - west
+     - east
+   * - ``u_slice3``
+     - east column, south
+     - R0
+     - west
+     - east
+
+The slice abstract is drawn for the east side, with its spine pins on the west edge, so the west pair is
+the mirrored copy. Its width is a multiple of 0.144 um (the M1 and M5 pitches) and its height a multiple of
+the 0.27 um row, so the mirrored copy keeps its vertical tracks and rows on grid. Each slice
+(76.464 x 106.920 um) is placed with ``place_macro`` on the top's track grid. The two slices of a column
+are 10.0 um apart, within the specification's 12 um, and the spine strip between the columns is 23.8 um
+wide. Each column has a strip of at least 4 um on its outboard side (4.1 um west, 4.2 um east) for the
+depth-result port registers of the top.
+
+Power
+-----
+
+The slice's supply pins are its M6 straps, ``VDD`` and ``VSS``, on a 5.4 um pitch across its width. The
+top's M7 straps cross them and join them through V6 vias. The cluster is fed at supply points on M9 on a
+40 um pitch for each rail, each point a pad-sized group on the M9 straps, and the chip's bumps must land
+on those points. The static drop of 3% of the supply per rail is shared as 0.75% inside each slice and
+2.25% in the top, measured from the M9 points. Drop above those points belongs to the chip.
+
+The power estimate at TT is 40 mW a slice, macros included, and 15 mW for the spine, 175 mW for the
+cluster. The top's IR run counts each slice instance with at least 40 mW, or with the slice's measured
+power where that is higher, because the slice abstracts carry no current of their own. That run is not
+made yet.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chains
+   * - 3:0
+     - spine
+   * - 7:4
+     - ``u_slice0``
+   * - 11:8
+     - ``u_slice1``
+   * - 15:12
+     - ``u_slice2``
+   * - 19:16
+     - ``u_slice3``
+
+The scan ports sit on the south end of the spine. Shift runs at 100 MHz with ``scan_en`` high, and the scan
+ports have 40% of the period outside the cluster. Every flop is an SDFH, which has only a QN output, so
+each chain inverts at every stage, and a pattern must be loaded with the inversion of each stage taken
+into account. Chains are stitched by placement inside each partition and never cross between the spine and
+a slice. The clock gates pass the clock while ``scan_en`` is high, and the SRAM wrappers block every
+access to the macros. The chain lengths follow the stitching and are reported by the stitching stage of
+each level.
+
+Straps
+------
+
+``cluster_id[1:0]`` is a top input that gives the cluster's number, 0 to 3. The cluster owns the tile rows
+with ``ty mod 4`` equal to it, so each of the four clusters of the GPU must be strapped with a different
+value. It must stay constant while the clock runs. The top registers it and feeds the registered value to
+each slice. ``slice_id[1:0]`` is tied to K inside the top for ``u_sliceK`` and is not a pin of the
+cluster.
+
+Reset
+-----
+
+``rst_n`` is active low and sampled at every rising edge of ``clk``. The cluster has no reset synchronizer
+of its own, so the chip must deliver ``rst_n`` synchronous to ``clk``, within the 500 ps input budget. The
+minimum reset length, the outputs during reset and the ready times after it are specified in *Interface
+and behaviour*, section Reset. Inside the cluster, ``ocu_reset_pipe`` registers the reset twice and drives
+one output for the spine and one for each slice, each placed near its slice, and each slice registers its
+reset once more. After a reset the slices sweep their summaries to neutral for 256 cycles, during which
+requests are accepted and unswept tiles test as visible.

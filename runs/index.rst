@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run that decided something has a short record below. The figures come from the flow's own reports
+(``build/flow/NAME/reports/6_place_summary.txt`` and ``6_setup_ss.rpt``) unless a record says otherwise.
+Placement timing uses ideal clocks and placement parasitics, with the SRAMs' typical-only Liberty, so its
+slack figures are estimates. Setup is at SS and hold at FF, both with the flow's SDC, in which ``scan_en``
+is left free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - first synthesis
+     - before 0ba3dca
+     - ocu_slice
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,746.6 (14,190 cells)
+   * - trial placement
+     - 0ba3dca
+     - ocu_slice
+     - detailed placement
+     - +35.3
+     - 0
+     - -14.9
+     - none at the global-route estimate
+     - not routed
+     - 1,795.9
+   * - trial placement
+     - 0ba3dca
+     - ocu_cluster
+     - detailed placement
+     - +2.0
+     - 0
+     - +0.3
+     - none at the global-route estimate
+     - not routed
+     - 4,278.9
+
+.. toctree::
+
+   first_synthesis
+   trial_placement
+   update_visibility

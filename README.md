@@ -1,0 +1,62 @@
+# Llandovery-OCU
+
+Llandovery-OCU is the occlusion-query and predicated early-cull cluster of a GPU, built in ASAP7 for
+1.0 GHz at the slow corner. It answers coarse-cull requests from the rasterizer against per-tile depth
+summaries, counts depth-passing samples for 64 occlusion queries, retires the queries in order and
+decides predicated draws, speculatively where the query is still in flight. The block is hardened on two
+levels: four mirrored copies of the slice partition `ocu_slice` (five SRAMs each) around the spine logic
+of the top `ocu_cluster`, 20 SRAMs in all.
+
+![placed cluster](runs/ocu_cluster_place.png)
+
+The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`doc/interface.rst`), the
+*Design plan* with floorplan and clocking (`doc/plan.rst`), the *Design review* table and the
+*Integration notes*. Runs and their records are in `runs/`.
+
+## Status
+
+This is the trial netlist: RTL, bench and both levels placed at 1.0 GHz. The design is **not signed
+off**. Clock trees, routing, GDS and the full `signoff run` at either level have not been run yet, so
+every timing, skew, insertion, IR and hold-buffer target below is still open. Figures come from commit
+0ba3dca unless a row says otherwise.
+
+| target (the specification's) | measured | from |
+|---|---|---|
+| cull rate, conflict-free requests every cycle, at least 99% | 100% | bench `+test=workload` |
+| sample rate, four links every cycle, at least 99% | 99.7% | bench `+test=workload` |
+| request to verdict, at most 8 cycles | 7 | bench `+test=workload` |
+| cull rate with updates on every beat, at least 40% | 51.1% | bench `+test=workload` |
+| latency with updates on every beat, at most 32 cycles | 18 | bench `+test=workload` |
+| setup and hold met flat with extracted parasitics, SS and FF, every mode | open: placement only; setup WNS at SS +35.3 ps (slice), +2.0 ps (top), ideal clocks, estimates | runs/trial_placement.rst |
+| skew 100 ps across both levels, SRAM pins included | open: no clock tree yet | |
+| insertion delay at most 595 ps | open: no clock tree yet | |
+| hold buffers under 10% of cell area | open: no hold repair yet | |
+| SLVT at most 35% of cells | 25.4% (slice), 23.5% (top), placed | runs/trial_placement.rst |
+| static IR drop 3% per rail (0.75% slice, 2.25% top) | open: not run | |
+| slice budgets met in all four placed contexts | open: flat timing not built yet | |
+| slice utilization 52% at the start, by the plan's measure | 52.0% at floorplan | runs/trial_placement.rst |
+
+Closed: the specification and review table, the protocol models (`make model`), the RTL of both levels,
+the testbench with its reference model, both levels placed. Open: everything after placement, listed in
+`signoff/pending`.
+
+## Tools
+
+The project needs the machine's EDA tools as installed: the `signoff` command (the project's sign-off;
+only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
+`read_slang`), Verilator, Icarus Verilog, Python 3, and `rumur` for `make model` (Debian package rumur),
+with the ASAP7 platform of OpenROAD-flow-scripts.
+
+## Use
+
+The test command is `bash .ci/run`, which runs `make ci`: the function checks of both levels
+(`signoff run --only lock,design,bench,mutants`), the slice's flow through global placement with its
+checks, the floorplan and scan check, and `signoff run --early` on both levels.
+
+| command | what it does |
+|---|---|
+| `make slice-place`, `make cluster-place` | synthesis, floorplan, power grid, scan swap and placement of each level |
+| `make ci` | what CI runs |
+| `make model`, `make model-seeds` | the Murphi protocol models, and the planted faults that must fail them |
+
+Build output goes to `build/`, which may be a link to a cache folder.
