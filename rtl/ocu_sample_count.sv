@@ -124,7 +124,9 @@ module ocu_sample_count
   always_ff @(posedge clk) begin
     mask_end <= beat_end;
     mask_slot <= beat_slot;
-    mask_ones <= ones_8;
+    for (int i = 0; i < 8; i++) begin
+      mask_ones[i] <= ones_8[i];
+    end
   end
 
   // mask popcount
@@ -293,7 +295,7 @@ module ocu_sample_count
 
   // one retire request at a time
   always_ff @(posedge clk) begin
-    single_retire: assert (!rst_n || !(rt_valid && pending));
+    single_retire: assert (rst_n !== 1'b1 || !(rt_valid && pending));
   end
 
 endmodule
