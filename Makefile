@@ -79,9 +79,9 @@ slice-global-place: slice-scan
 	  $(SLICE)/4_scan.odb $(SLICE_SDC) flow/libraries.tcl flow/global_place.tcl -- \
 	  $(call tcl_stage,ocu_slice,$(SLICE_PLACE),flow/global_place.tcl)
 
-slice-place: slice-global-place
+slice-place: slice-stitch
 	$(STAGE) $(SLICE)/6_place.odb $(SLICE)/6_place.log \
-	  $(SLICE)/5_global_place.odb $(SLICE_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py -- \
+	  $(SLICE)/5_scan_stitch.odb $(SLICE_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py -- \
 	  $(call tcl_stage,ocu_slice,$(SLICE_PLACE),flow/detail_place.tcl)
 
 # the views come from the placed slice until the slice is routed; each corner gets its own session
@@ -129,9 +129,9 @@ cluster-global-place: cluster-scan
 	  $(CLUSTER)/4_scan.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/global_place.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_PLACE),flow/global_place.tcl)
 
-cluster-place: cluster-global-place
+cluster-place: cluster-stitch
 	$(STAGE) $(CLUSTER)/6_place.odb $(CLUSTER)/6_place.log \
-	  $(CLUSTER)/5_global_place.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py -- \
+	  $(CLUSTER)/5_scan_stitch.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_PLACE),flow/detail_place.tcl)
 
 # continuous integration
@@ -150,3 +150,286 @@ model:
 
 model-seeds:
 	$(MAKE) --no-print-directory -C model/murphi model-seeds
+
+# scan
+
+SCAN := build/scan
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LIBERTY)/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
+SCAN_MODELS := $(SCAN)/cells.v scripts/scan_cells.v macros/fakeram_256x64.v macros/fakeregfile_64x64.v
+SCAN_SIM := iverilog -g2012
+flops = $$(grep -c '^ *SDFH' $(1))
+
+.PHONY: slice-stitch cluster-stitch scan-cells scan-netlists scan-sim scan-sim-fault check-floorplan check-floorplan-fault
+
+# chains are stitched by placement after global placement, and the shift constraints checked on them
+slice-stitch: slice-global-place
+	$(STAGE) $(SLICE)/5_scan_stitch.odb $(SLICE)/5_scan_stitch.log \
+	  $(SLICE)/5_global_place.odb constraints/ocu_slice_shift.sdc flow/libraries.tcl flow/scan_stitch.tcl -- \
+	  $(call tcl_stage,ocu_slice,FLOW_SHIFT_SDC=constraints/ocu_slice_shift.sdc,flow/scan_stitch.tcl)
+
+cluster-stitch: cluster-global-place
+	$(STAGE) $(CLUSTER)/5_scan_stitch.odb $(CLUSTER)/5_scan_stitch.log \
+	  $(CLUSTER)/5_global_place.odb $(SLICE_VIEWS) constraints/ocu_cluster_shift.sdc flow/libraries.tcl flow/scan_stitch.tcl -- \
+	  $(call tcl_stage,ocu_cluster,FLOW_BLOCKS=ocu_slice FLOW_SHIFT_SDC=constraints/ocu_cluster_shift.sdc,flow/scan_stitch.tcl)
+
+# shift simulation of the placed netlists, with cell models made from the kit's Liberty
+scan-cells:
+	$(STAGE) $(SCAN)/cells.v $(SCAN)/cells.log $(SCAN_LIBERTY) -- \
+	  yosys -q -p 'read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $(SCAN)/cells.v'
+
+scan-netlists: slice-place cluster-place
+	$(STAGE) $(SCAN)/ocu_slice.v $(SCAN)/ocu_slice_netlist.log $(SLICE)/6_place.odb flow/libraries.tcl scripts/scan_netlist.tcl -- \
+	  env SCAN_DATABASE=$(SLICE)/6_place.odb SCAN_NETLIST=$(SCAN)/ocu_slice.v $(OPENROAD) scripts/scan_netlist.tcl
+	$(STAGE) $(SCAN)/ocu_cluster.v $(SCAN)/ocu_cluster_netlist.log $(CLUSTER)/6_place.odb $(SLICE_VIEWS) flow/libraries.tcl scripts/scan_netlist.tcl -- \
+	  env FLOW_BLOCKS=ocu_slice SCAN_DATABASE=$(CLUSTER)/6_place.odb SCAN_NETLIST=$(SCAN)/ocu_cluster.v $(OPENROAD) scripts/scan_netlist.tcl
+
+scan-sim: scan-netlists scan-cells
+	$(SCAN_SIM) -DDESIGN=ocu_slice -Pscan_shift_tb.CHAINS=4 -o $(SCAN)/slice.vvp \
+	  scripts/scan_shift_tb.sv $(SCAN)/ocu_slice.v $(SCAN_MODELS)
+	vvp -n $(SCAN)/slice.vvp +slice_flops=$(call flops,$(SCAN)/ocu_slice.v) | tee $(SCAN)/slice_sim.log
+	$(SCAN_SIM) -DDESIGN=ocu_cluster -Pscan_shift_tb.CHAINS=20 -o $(SCAN)/cluster.vvp \
+	  scripts/scan_shift_tb.sv $(SCAN)/ocu_cluster.v $(SCAN)/ocu_slice.v $(SCAN_MODELS)
+	vvp -n $(SCAN)/cluster.vvp +spine_flops=$(call flops,$(SCAN)/ocu_cluster.v) +slice_flops=$(call flops,$(SCAN)/ocu_slice.v) \
+	  | tee $(SCAN)/cluster_sim.log
+
+# two flops of the slice trade scan inputs, and the simulation must report the broken chains
+scan-sim-fault: scan-netlists scan-cells
+	mkdir -p $(SCAN)/fault
+	env SCAN_DATABASE=$(SLICE)/6_place.odb SCAN_NETLIST=$(SCAN)/fault/ocu_slice.v \
+	  $(OPENROAD) tests/cases/scan_swap_si.tcl
+	$(SCAN_SIM) -DDESIGN=ocu_slice -Pscan_shift_tb.CHAINS=4 -o $(SCAN)/fault/slice.vvp \
+	  scripts/scan_shift_tb.sv $(SCAN)/fault/ocu_slice.v $(SCAN_MODELS)
+	! vvp -n $(SCAN)/fault/slice.vvp +slice_flops=$(call flops,$(SCAN)/fault/ocu_slice.v) > $(SCAN)/fault/slice_sim.log
+	grep 'SCAN FAIL' $(SCAN)/fault/slice_sim.log
+	@echo "scan-sim-fault: the broken chains were reported"
+
+# floorplan, pins, macros, chains and layers of the placed levels against the specification
+check_floorplan = env CHECK_SLICE_FLOORPLAN=$(SLICE)/4_scan.odb CHECK_SLICE=$(1) CHECK_CLUSTER=$(CLUSTER)/6_place.odb \
+	CHECK_SLICE_SETTINGS="$(SLICE_PLACE) $(SLICE_ROUTE)" CHECK_CLUSTER_SETTINGS="$(CLUSTER_PLACE)" \
+	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan: slice-place cluster-place
+	mkdir -p $(SCAN)
+	$(call check_floorplan,$(SLICE)/6_place.odb) 2>&1 | tee $(SCAN)/check_floorplan.log
+
+# the west column's north bank turned R0 in a copy of the placed slice must fail the check
+check-floorplan-fault: slice-place cluster-place
+	mkdir -p $(SCAN)/fault
+	env CHECK_SLICE=$(SLICE)/6_place.odb FAULT_DATABASE=$(SCAN)/fault/ocu_slice_bank_r0.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/floorplan_bank_r0.tcl
+	! $(call check_floorplan,$(SCAN)/fault/ocu_slice_bank_r0.odb) > $(SCAN)/fault/check_floorplan.log 2>&1
+	grep 'CHECK FAIL ocu_slice: bank u_bank0/u_ram is R0' $(SCAN)/fault/check_floorplan.log
+	@echo "check-floorplan-fault: the turned bank was reported"
+
+# clock tree and routing
+
+SLICE_ROUTE := FLOW_SDC=$(SLICE_SDC) FLOW_LAYERS=M2-M6 FLOW_HALO=2.0
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+SLICE_HANDOFF := $(SLICE)/handoff
+
+.PHONY: slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff
+
+slice-cts: slice-place
+	$(STAGE) $(SLICE)/7_cts.odb $(SLICE)/7_cts.log \
+	  $(SLICE)/6_place.odb $(SLICE_SDC) flow/libraries.tcl flow/clock_tree.tcl flow/stage_report.tcl flow/cts.tcl -- \
+	  $(call tcl_stage,ocu_slice,$(SLICE_ROUTE),flow/cts.tcl)
+
+slice-global-route: slice-cts
+	$(STAGE) $(SLICE)/8_global_route.odb $(SLICE)/8_global_route.log \
+	  $(SLICE)/7_cts.odb $(SLICE_SDC) flow/libraries.tcl flow/stage_report.tcl flow/global_route.tcl -- \
+	  $(call tcl_stage,ocu_slice,$(SLICE_ROUTE),flow/global_route.tcl)
+
+slice-route: slice-global-route
+	$(STAGE) $(SLICE)/9_route.odb $(SLICE)/9_route.log \
+	  $(SLICE)/8_global_route.odb $(SLICE_SDC) flow/libraries.tcl flow/stage_report.tcl flow/detail_route.tcl -- \
+	  $(call tcl_stage,ocu_slice,$(SLICE_ROUTE),flow/detail_route.tcl)
+
+slice-final: slice-route
+	$(STAGE) $(SLICE)/final.odb $(SLICE)/final.log \
+	  $(SLICE)/9_route.odb $(SLICE_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
+	  $(call tcl_stage,ocu_slice,$(SLICE_ROUTE),flow/finish.tcl)
+
+# KLayout finds the LEFs of its technology file relative to the DEF's folder. The SRAMs have no
+# layout and stream as empty cells.
+slice-gds: slice-final
+	$(STAGE) $(SLICE)/final.gds $(SLICE)/gds.log $(SLICE)/final.def $(SLICE_LEFS) $(CELL_GDS) -- \
+	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      --output $(SLICE)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE) && \
+	    env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ocu_slice -rd in_def=$(SLICE)/final.def \
+	      -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SLICE)/klayout.lyt \
+	      -rd out_file=$(SLICE)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
+
+# hand-off views from the routed slice, each corner in its own session
+slice-handoff: slice-final slice-gds
+	$(STAGE) $(SLICE_HANDOFF)/ocu_slice.lef $(SLICE_HANDOFF)/lef.log \
+	  $(SLICE)/final.odb flow/libraries.tcl flow/views.tcl -- \
+	  $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=lef FLOW_VIEW_DB=$(SLICE)/final.odb FLOW_VIEW_DIR=$(SLICE_HANDOFF),flow/views.tcl)
+	for corner in SS TT FF; do \
+	  $(STAGE) $(SLICE_HANDOFF)/ocu_slice_$$corner.lib $(SLICE_HANDOFF)/$$corner.log \
+	    $(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_SDC) flow/libraries.tcl flow/views.tcl -- \
+	    $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=$$corner FLOW_VIEW_DB=$(SLICE)/final.odb FLOW_VIEW_DIR=$(SLICE_HANDOFF),flow/views.tcl) || exit 1; \
+	done
+
+# continuous integration
+
+CI_BUILD := build/ci
+SIGNOFF_CORES ?= 6
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow check-floorplan check-floorplan-fault ci-early
+
+ci-function:
+	signoff run signoff/ocu_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice
+	signoff run signoff/ocu_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster
+
+ci-early: slice-place cluster-place
+	signoff run signoff/ocu_slice.toml --early $(SLICE)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice.early
+	signoff run signoff/ocu_cluster.toml --early $(CLUSTER)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster.early
+
+# own measurements
+
+# The checks that the sign-off command leaves to the project. They read the final databases unless
+# MEASURE_SLICE_DB and MEASURE_CLUSTER_DB name others, such as the placed ones; parasitics are then
+# estimated from placement, and the reports say so.
+MEASURE := build/measure
+MEASURE_THREADS ?= 3
+MEASURE_SLICE_DB ?= $(SLICE)/final.odb
+MEASURE_CLUSTER_DB ?= $(CLUSTER)/final.odb
+MEASURE_VIEWS := $(MEASURE)/views
+MEASURE_SLICE_NETLIST ?= $(MEASURE_VIEWS)/ocu_slice.v
+MEASURE_CLUSTER_NETLIST ?= $(MEASURE_VIEWS)/ocu_cluster.v
+MEASURE_SLICE_SPEF ?= $(MEASURE_VIEWS)/ocu_slice.spef
+MEASURE_CLUSTER_SPEF ?= $(MEASURE_VIEWS)/ocu_cluster.spef
+MEASURE_STA := sta -no_init -exit -threads $(MEASURE_THREADS)
+MEASURE_ODB := openroad -exit -no_init -threads $(MEASURE_THREADS)
+RESET_RTL ?= $(CLUSTER_RTL)
+RESET_MODELS := macros/fakeram_256x64.v macros/fakeregfile_64x64.v scripts/scan_cells.v scripts/reset_sim_tb.sv
+
+# netlist, parasitics and notes of one level: database, name, folder
+level_views = $(STAGE) $(3)/$(2).v $(3)/$(2).log $(1) flow/libraries.tcl scripts/level_views.tcl -- \
+	env MEASURE_DATABASE=$(1) MEASURE_NETLIST=$(3)/$(2).v MEASURE_SPEF=$(3)/$(2).spef MEASURE_SOURCE=$(3)/$(2).source \
+	$(MEASURE_ODB) scripts/level_views.tcl
+
+flat_inputs = MEASURE_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) MEASURE_CLUSTER_NETLIST=$(MEASURE_CLUSTER_NETLIST) \
+	MEASURE_SLICE_SPEF=$(MEASURE_SLICE_SPEF) MEASURE_CLUSTER_SPEF=$(MEASURE_CLUSTER_SPEF) \
+	MEASURE_SLICE_NOTES=$(MEASURE_VIEWS)/ocu_slice.source MEASURE_CLUSTER_NOTES=$(MEASURE_VIEWS)/ocu_cluster.source
+
+# flat timing of one mode and corner: mode, corner, result file
+flat_session = env $(flat_inputs) MEASURE_MODE=$(1) MEASURE_CORNER=$(2) MEASURE_SDC=constraints/ocu_cluster_$(1).sdc \
+	MEASURE_SLICE_SDC=constraints/ocu_slice_$(1).sdc MEASURE_OUT=$(3)
+
+clock_session = env $(flat_inputs) MEASURE_CORNER=$(1) MEASURE_SDC=constraints/ocu_cluster_func.sdc MEASURE_OUT=$(2)
+
+cell_shares = env MEASURE_SLICE_DB=$(1) MEASURE_CLUSTER_DB=$(MEASURE_CLUSTER_DB) MEASURE_OUT=$(2) \
+	MEASURE_SLICE_HALO=$(patsubst FLOW_HALO=%,%,$(filter FLOW_HALO=%,$(SLICE_PLACE))) \
+	MEASURE_CLUSTER_HALO=$(patsubst FLOW_HALO=%,%,$(filter FLOW_HALO=%,$(CLUSTER_PLACE))) \
+	openroad -exit -no_init -threads 1 scripts/cell_shares.tcl
+
+.PHONY: measure measure-faults measure-views flat-timing flat-timing-fault clock-report clock-report-fault \
+  cell-shares cell-shares-fault reset-sim reset-sim-fault
+
+measure: flat-timing clock-report cell-shares reset-sim
+measure-faults: flat-timing-fault clock-report-fault cell-shares-fault reset-sim-fault
+
+measure-views:
+	$(call level_views,$(MEASURE_SLICE_DB),ocu_slice,$(MEASURE_VIEWS))
+	$(call level_views,$(MEASURE_CLUSTER_DB),ocu_cluster,$(MEASURE_VIEWS))
+
+# both levels flat at SS and FF in both modes, each in a session of its own
+flat-timing: measure-views
+	mkdir -p $(MEASURE)/flat
+	rm -f $(MEASURE)/flat/*.txt $(MEASURE)/flat_timing.txt
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    result=$(MEASURE)/flat/$${mode}_$$corner.txt; \
+	    $(call flat_session,$$mode,$$corner,$$result) $(MEASURE_STA) scripts/flat_timing.tcl \
+	      > $(MEASURE)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $$result >> $(MEASURE)/flat_timing.txt || status=1; \
+	  done; \
+	done; \
+	grep -v '^  budget' $(MEASURE)/flat_timing.txt; \
+	exit $$status
+
+# slice 0's cull_valid net loaded twentyfold must fail setup and the slice's input budget
+flat-timing-fault: measure-views
+	mkdir -p $(MEASURE)/fault
+	$(PYTHON_EXE) tests/cases/spef_heavy_net.py $(MEASURE_CLUSTER_SPEF) $(MEASURE)/fault/ocu_cluster_heavy.spef u_slice0:cull_valid 20
+	! $(call flat_session,func,SS,$(MEASURE)/fault/flat_func_SS.txt) MEASURE_CLUSTER_SPEF=$(MEASURE)/fault/ocu_cluster_heavy.spef \
+	  $(MEASURE_STA) scripts/flat_timing.tcl > $(MEASURE)/fault/flat_func_SS.log 2>&1
+	grep 'FLAT FAIL func SS: setup slack' $(MEASURE)/fault/flat_func_SS.txt
+	grep 'FLAT FAIL func SS: u_slice0 cull_valid: in max delay outside the slice' $(MEASURE)/fault/flat_func_SS.txt
+	@echo "flat-timing-fault: the loaded net was reported"
+
+# insertion at every slice clock pin, SRAM clock pin and flop of both levels, at SS and FF
+clock-report: measure-views
+	mkdir -p $(MEASURE)/clock
+	rm -f $(MEASURE)/clock/*.txt $(MEASURE)/clock_report.txt
+	status=0; \
+	for corner in SS FF; do \
+	  $(call clock_session,$$corner,$(MEASURE)/clock/$$corner.txt) $(MEASURE_STA) scripts/clock_report.tcl \
+	    > $(MEASURE)/clock/$$corner.log 2>&1 || status=1; \
+	  cat $(MEASURE)/clock/$$corner.txt >> $(MEASURE)/clock_report.txt || status=1; \
+	done; \
+	cat $(MEASURE)/clock_report.txt; \
+	exit $$status
+
+# a slice copy with one bank's clock pin left open must report that pin unclocked
+clock-report-fault:
+	mkdir -p $(MEASURE)/fault/views
+	env MEASURE_DATABASE=$(MEASURE_SLICE_DB) FAULT_DATABASE=$(MEASURE)/fault/ocu_slice_sram_open.odb \
+	  $(MEASURE_ODB) tests/cases/clock_sram_open.tcl
+	$(call level_views,$(MEASURE)/fault/ocu_slice_sram_open.odb,ocu_slice,$(MEASURE)/fault/views)
+	$(call level_views,$(MEASURE_CLUSTER_DB),ocu_cluster,$(MEASURE_VIEWS))
+	! $(call clock_session,SS,$(MEASURE)/fault/clock_SS.txt) MEASURE_SLICE_NETLIST=$(MEASURE)/fault/views/ocu_slice.v \
+	  MEASURE_SLICE_SPEF=$(MEASURE)/fault/views/ocu_slice.spef $(MEASURE_STA) scripts/clock_report.tcl \
+	  > $(MEASURE)/fault/clock_SS.log 2>&1
+	grep -E 'CLOCK FAIL SS: u_slice0/\S+/clk is not clocked' $(MEASURE)/fault/clock_SS.txt
+	@echo "clock-report-fault: the open clock pin was reported"
+
+# hold-buffer area, SLVT share and utilization of each level
+cell-shares:
+	mkdir -p $(MEASURE)
+	$(call cell_shares,$(MEASURE_SLICE_DB),$(MEASURE)/cell_shares.txt)
+
+# a slice copy turned SLVT wherever a twin exists, with two buffers named hold ahead of every flop
+cell-shares-fault:
+	mkdir -p $(MEASURE)/fault
+	env MEASURE_DATABASE=$(MEASURE_SLICE_DB) FAULT_DATABASE=$(MEASURE)/fault/ocu_slice_shares.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/cell_shares_fault.tcl
+	! $(call cell_shares,$(MEASURE)/fault/ocu_slice_shares.odb,$(MEASURE)/fault/cell_shares.txt) \
+	  > $(MEASURE)/fault/cell_shares.log 2>&1
+	grep 'SHARES FAIL ocu_slice: hold buffers' $(MEASURE)/fault/cell_shares.txt
+	grep 'SHARES FAIL ocu_slice: SLVT' $(MEASURE)/fault/cell_shares.txt
+	@echo "cell-shares-fault: both shares were reported"
+
+# The four-state simulation of the RTL from power-up through a reset of the minimum length. An RTL
+# assertion that fails after the reset fails the check; during it the state is still unknown.
+reset_assertions = awk '/^reset released/ { after = 1 } after && /^ERROR:/ { count++ } \
+	END { if (count) { print count " RTL assertions failed after the reset"; exit 1 } }' $(1)
+
+reset-sim:
+	mkdir -p $(MEASURE)/reset
+	iverilog -g2012 -s reset_sim_tb -o $(MEASURE)/reset/reset.vvp $(RESET_RTL) $(RESET_MODELS) 2>&1 \
+	  | tee $(MEASURE)/reset/compile.log
+	vvp -n $(MEASURE)/reset/reset.vvp | tee $(MEASURE)/reset/sim.log
+	$(call reset_assertions,$(MEASURE)/reset/sim.log)
+
+# the credit counters of a copy of the RTL without their reset must leave cc_req_ready unknown
+reset-sim-fault:
+	rm -rf $(MEASURE)/fault/reset
+	mkdir -p $(MEASURE)/fault/reset/rtl
+	cp $(RESET_RTL) $(MEASURE)/fault/reset/rtl/
+	patch -s -d $(MEASURE)/fault/reset -p0 < tests/cases/reset_credit_fault.patch
+	iverilog -g2012 -s reset_sim_tb -o $(MEASURE)/fault/reset/reset.vvp \
+	  $(addprefix $(MEASURE)/fault/reset/rtl/,$(notdir $(RESET_RTL))) $(RESET_MODELS) > $(MEASURE)/fault/reset/compile.log 2>&1
+	! vvp -n $(MEASURE)/fault/reset/reset.vvp > $(MEASURE)/fault/reset/sim.log
+	grep 'RESET FAIL cc_req_ready is x' $(MEASURE)/fault/reset/sim.log
+	@echo "reset-sim-fault: the unreset credit counters were reported"

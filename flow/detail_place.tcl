@@ -2,7 +2,7 @@ source flow/libraries.tcl
 
 set design $::env(FLOW_DESIGN)
 set build $::env(FLOW_BUILD)/$design
-read_db $build/5_global_place.odb
+read_db $build/5_scan_stitch.odb
 
 set ::flow_scan_free 1
 read_sdc $::env(FLOW_SDC)

@@ -133,8 +133,7 @@ foreach item [lsort -integer -index 0 $keyed] {
   lappend order [lindex $item 1]
 }
 
-file mkdir $build/reports
-set report [open $build/reports/5_scan_chains.txt w]
+set summary {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set size [expr {[llength $order] / $chains + ($chain < [llength $order] % $chains)}]
@@ -174,14 +173,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   reconnect [[$driver getInst] findITerm A] $net
   incr wire [distance $previous [center $scan_out]]
 
-  puts $report [format "chain %d: %d flops, %.1f um, head %s %.1f um from scan_in, tail %s %.1f um from scan_out" \
+  lappend summary [format "chain %d: %d flops, %.1f um, head %s %.1f um from scan_in, tail %s %.1f um from scan_out" \
     $chain [llength $members] [expr {double($wire) / $dbu}] \
     [$head getName] [expr {double([distance [center $head] [center $scan_in]]) / $dbu}] \
     [$tail getName] [expr {double([distance [center $tail] [center $scan_out]]) / $dbu}]]
 }
-puts $report "flops fed from input ports, kept off the chain ends: $port_fed"
+lappend summary "flops fed from input ports, kept off the chain ends: $port_fed"
+file mkdir $build/reports
+set report [open $build/reports/5_scan_chains.txt w]
+puts $report [join $summary \n]
 close $report
-puts [read [open $build/reports/5_scan_chains.txt]]
+puts [join $summary \n]
 
 # the tie cells of the scan inputs and scan outputs are left without loads
 set removed 0
@@ -210,15 +212,44 @@ foreach bterm [$block getBTerms] {
     lappend failures "[$bterm getName] has no driver"
   }
 }
+# an ICG whose SE is held at 1 passes no clock edge in OpenSTA, so the flops behind the clock gates, and
+# the scan inputs that they drive, are left untimed here in the shift mode. Sign-off times them, and
+# every other endpoint must be constrained.
+set gated [dict create]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  foreach clock_pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    set flop [$clock_pin getInst]
+    if {![string match SDFH* [[$flop getMaster] getName]]} continue
+    dict set gated [string map {\\ {}} [$flop getName]] 1
+    foreach load [[[$flop findITerm QN] getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "SI"} {
+        dict set gated [string map {\\ {}} [[$load getInst] getName]] 1
+      }
+    }
+  }
+}
 utl::teeStringBegin
 read_sdc $::env(FLOW_SHIFT_SDC)
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
 set log [utl::teeStringEnd]
+set untimed 0
+set endpoints 0
 foreach line [split $log \n] {
-  if {[regexp {WARNING STA-\d+.*not found|^Warning: } $line]} {
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+    set endpoints 1
+  } elseif {[regexp {WARNING STA-\d+.*not found|^Warning: } $line]} {
+    set endpoints 0
     lappend failures $line
+  } elseif {$endpoints && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[dict exists $gated [file dirname $pin]]} {
+      incr untimed
+    } else {
+      lappend failures "unconstrained endpoint $pin"
+    }
   }
 }
+puts "scan stitch: $untimed endpoints behind clock gates untimed in the shift mode"
 foreach failure $failures {
   puts "SCAN FAIL $failure"
 }

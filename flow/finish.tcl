@@ -1,0 +1,35 @@
+source flow/libraries.tcl
+source flow/stage_report.tcl
+
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)/$design
+read_db $build/9_route.odb
+
+# Plain fill only: decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db $build/final.odb
+write_def $build/final.def
+
+# Extraction fills the database, and the timer sees it through a SPEF. The kit has one set of rules,
+# so the one SPEF serves every corner and the views.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
+
+# slack on the extracted parasitics, with port delays from the registers' mean arrival
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set reports $build/reports
+report_parasitic_annotation -report_unannotated > $reports/final_annotation.rpt
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/final_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/final_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+write_stage_summary final

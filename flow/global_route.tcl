@@ -1,0 +1,61 @@
+source flow/libraries.tcl
+source flow/stage_report.tcl
+
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)/$design
+read_db $build/7_cts.odb
+
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# M1 holds the cell pins and rails, so signals start on M2; the clock stays on M4 and above
+set top_layer [lindex [split $::env(FLOW_LAYERS) -] 1]
+set_routing_layers -signal $::env(FLOW_LAYERS) -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(FLOW_LAYERS) 0.25
+
+# global route, which stops on any overflow
+set reports $build/reports
+file mkdir $reports
+pin_access
+global_route -congestion_report_file $reports/8_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_stage_summary 8_global_route_first
+
+# electrical and timing repair on the routed estimates, each followed by legal rows and a reroute
+# of the nets that moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
+estimate_parasitics -global_routing
+
+# Hold keeps 15 ps here: detailed routing took about 4 ps of it, and flat timing in the top reads
+# hold inside a block 4 to 6 ps worse.
+repair_timing -setup -hold -setup_margin 5 -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# The technology LEF has no antenna rules and the kit no diode, so the antenna step is a check
+# that stops the stage on any violation.
+check_antennas -report_file $reports/8_antennas.rpt
+if {[ant::antenna_violation_count] > 0} {
+  error "[ant::antenna_violation_count] antenna violations after global routing"
+}
+
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/8_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/8_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_electrical.rpt
+write_stage_summary 8_global_route
+
+# new buffers join the supplies
+global_connect
+
+write_db $build/8_global_route.odb
