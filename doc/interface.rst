@@ -349,7 +349,8 @@ Depth-result beat (``drK_data``)
 
 A beat can carry samples, an update, both or neither. end_of_query is read only with sample_valid. An
 update replaces both bounds of its tile. An update whose epoch differs from the cluster's summary epoch
-is discarded. The depth-test unit sends updates of a new epoch only after its own depth-buffer clear, which
+in the cycle that accepts it on ``drK_`` is discarded, also when it would match the epoch of a later clear;
+the epoch that ``drK_`` compares against advances within 4 cycles of the SUMMARY_CLEAR's acceptance. The depth-test unit sends updates of a new epoch only after its own depth-buffer clear, which
 follows the cluster's acceptance of the SUMMARY_CLEAR by at least 16 cycles. Epochs wrap modulo 4, so the
 depth-test unit must not hold updates that are four clears old.
 

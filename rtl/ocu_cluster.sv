@@ -199,6 +199,7 @@ module ocu_cluster
     .in_valid            (dr0_valid),
     .in_ready            (dr0_ready),
     .in_data             (dr0_data),
+    .epoch               (epoch),
     .out_valid           (slice_dr_valid[0]),
     .out_ready           (slice_dr_ready[0]),
     .out_data            (slice_dr_data[0])
@@ -212,6 +213,7 @@ module ocu_cluster
     .in_valid            (dr1_valid),
     .in_ready            (dr1_ready),
     .in_data             (dr1_data),
+    .epoch               (epoch),
     .out_valid           (slice_dr_valid[1]),
     .out_ready           (slice_dr_ready[1]),
     .out_data            (slice_dr_data[1])
@@ -225,6 +227,7 @@ module ocu_cluster
     .in_valid            (dr2_valid),
     .in_ready            (dr2_ready),
     .in_data             (dr2_data),
+    .epoch               (epoch),
     .out_valid           (slice_dr_valid[2]),
     .out_ready           (slice_dr_ready[2]),
     .out_data            (slice_dr_data[2])
@@ -238,6 +241,7 @@ module ocu_cluster
     .in_valid            (dr3_valid),
     .in_ready            (dr3_ready),
     .in_data             (dr3_data),
+    .epoch               (epoch),
     .out_valid           (slice_dr_valid[3]),
     .out_ready           (slice_dr_ready[3]),
     .out_data            (slice_dr_data[3])

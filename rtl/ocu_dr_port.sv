@@ -8,6 +8,7 @@ module ocu_dr_port
   input  logic               in_valid,
   output logic               in_ready,
   input  logic [DR_BITS-1:0] in_data,
+  input  logic [EPOCH_BITS-1:0] epoch,
   output logic               out_valid,
   input  logic               out_ready,
   output logic [DR_BITS-1:0] out_data
@@ -18,6 +19,26 @@ module ocu_dr_port
   logic               skid_valid;
   logic               skid_valid_next;
   logic [DR_BITS-1:0] skid_data;
+  logic [EPOCH_BITS-1:0] port_epoch;
+  logic               update_current;
+  logic [DR_BITS-1:0] in_beat;
+
+  // an update is judged by the epoch of the cycle that accepts it, since it can wait here or in the
+  // slice across a clear and would then match the next epoch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_epoch <= '0;
+    end else begin
+      port_epoch <= epoch;
+    end
+  end
+
+  assign update_current = in_data[DR_EPOCH_LSB +: EPOCH_BITS] == port_epoch;
+
+  always_comb begin
+    in_beat = in_data;
+    in_beat[DR_UPDATE_VALID_BIT] = in_data[DR_UPDATE_VALID_BIT] & update_current;
+  end
 
   assign accept = in_valid & in_ready;
   assign advance = ~out_valid | out_ready;
@@ -37,13 +58,13 @@ module ocu_dr_port
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_data <= skid_valid ? skid_data : in_data;
+      out_data <= skid_valid ? skid_data : in_beat;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
-      skid_data <= in_data;
+      skid_data <= in_beat;
     end
   end
 
