@@ -50,9 +50,31 @@ is left free.
      - none at the global-route estimate
      - not routed
      - 4,278.9
+   * - stitched placement (CI)
+     - 689f5e8
+     - ocu_slice
+     - detailed placement
+     - +21.1
+     - 0
+     - -24.9
+     - none at the global-route estimate
+     - not routed
+     - 1,796.8
+   * - stitched placement (CI)
+     - 689f5e8
+     - ocu_cluster
+     - detailed placement
+     - +4.5
+     - 0
+     - -9.9
+     - none at the global-route estimate
+     - not routed
+     - 4,146.7
 
 .. toctree::
 
    first_synthesis
    trial_placement
    update_visibility
+   stitched_placement
+   mutants

@@ -53,9 +53,3 @@ between the levels; hold repair has not run yet. Global routing was not run; the
 estimate used 22% of the resources at each level with no overflow.
 
 Not checked in this run: clock tree, routing, DRC, IR drop, the flat timing across both levels.
-
-.. image:: ocu_slice_place.png
-   :width: 40%
-
-.. image:: ocu_cluster_place.png
-   :width: 50%

@@ -15,10 +15,12 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 
 ## Status
 
-This is the trial netlist: RTL, bench and both levels placed at 1.0 GHz. The design is **not signed
-off**. Clock trees, routing, GDS and the full `signoff run` at either level have not been run yet, so
-every timing, skew, insertion, IR and hold-buffer target below is still open. Figures come from commit
-0ba3dca unless a row says otherwise.
+Both levels are placed at 1.0 GHz from the full RTL, with scan chains stitched; the bench passes at both
+levels, mutants run in CI, and the protocol models pass. The design is **not signed off**: the slice's
+clock tree and routing stages are a first version, the top has no clock tree or routing yet, and no
+full `signoff run` has been made at either level, so every timing, skew, insertion, IR and hold-buffer
+target below is still open (see `signoff/pending`). Figures come from commit 689f5e8 unless a row says
+otherwise; placement figures rest on ideal clocks and the SRAMs' typical-only Liberty and are estimates.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -27,18 +29,21 @@ every timing, skew, insertion, IR and hold-buffer target below is still open. Fi
 | request to verdict, at most 8 cycles | 7 | bench `+test=workload` |
 | cull rate with updates on every beat, at least 40% | 51.1% | bench `+test=workload` |
 | latency with updates on every beat, at most 32 cycles | 18 | bench `+test=workload` |
-| setup and hold met flat with extracted parasitics, SS and FF, every mode | open: placement only; setup WNS at SS +35.3 ps (slice), +2.0 ps (top), ideal clocks, estimates | runs/trial_placement.rst |
-| skew 100 ps across both levels, SRAM pins included | open: no clock tree yet | |
-| insertion delay at most 595 ps | open: no clock tree yet | |
-| hold buffers under 10% of cell area | open: no hold repair yet | |
-| SLVT at most 35% of cells | 25.4% (slice), 23.5% (top), placed | runs/trial_placement.rst |
+| setup and hold met flat with extracted parasitics, SS and FF, every mode | open: placement only; setup WNS at SS +21.1 ps (slice), +4.5 ps (top), estimates | runs/stitched_placement.rst |
+| skew 100 ps across both levels, SRAM pins included | open: no clock tree at the top | |
+| insertion delay at most 595 ps | open: no clock tree at the top | |
+| hold buffers under 10% of cell area | open: no hold repair in a committed run | |
+| SLVT at most 35% of cells | 25.4% (slice), 23.5% (top), placed at 0ba3dca | runs/trial_placement.rst |
 | static IR drop 3% per rail (0.75% slice, 2.25% top) | open: not run | |
-| slice budgets met in all four placed contexts | open: flat timing not built yet | |
-| slice utilization 52% at the start, by the plan's measure | 52.0% at floorplan | runs/trial_placement.rst |
+| slice budgets met in all four placed contexts | open: the flat check exists (`make flat-timing`) and waits for routed databases | |
+| slice utilization 52% at the start, by the plan's measure | 52.0% at floorplan | `make check-floorplan` |
 
 Closed: the specification and review table, the protocol models (`make model`), the RTL of both levels,
-the testbench with its reference model, both levels placed. Open: everything after placement, listed in
-`signoff/pending`.
+the bench with its reference model (all 12 runs pass; coverage 100% of lines and branches, measured
+outside CI), mutants at both levels in CI (survivors listed in runs/mutants.rst), scan stitching with
+its shift simulation, the floorplan and scan check, and both levels placed. Open: the clock trees,
+routing, GDS, the hand-off views from routed databases, the full sign-off runs and the project's flat
+timing, clock report and IR figures.
 
 ## Tools
 
@@ -58,5 +63,8 @@ checks, the floorplan and scan check, and `signoff run --early` on both levels.
 | `make slice-place`, `make cluster-place` | synthesis, floorplan, power grid, scan swap and placement of each level |
 | `make ci` | what CI runs |
 | `make model`, `make model-seeds` | the Murphi protocol models, and the planted faults that must fail them |
+| `make scan-sim`, `make scan-sim-fault` | the scan shift simulation through all 20 chains, and a broken chain that must fail it |
+| `make check-floorplan`, `make check-floorplan-fault` | the floorplan and scan check, and a turned bank that must fail it |
+| `make flat-timing`, `make clock-report`, `make cell-shares`, `make reset-sim` | the project's own measurements, each with a `-fault` target; flat timing and the clock report need routed databases |
 
 Build output goes to `build/`, which may be a link to a cache folder.
