@@ -15,7 +15,11 @@ CLUSTER_RTL ?= $(call design_files,design.json)
 help:
 	@echo "flow:  slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-views"
 	@echo "       cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-global-place cluster-place"
-	@echo "       ci-flow"
+	@echo "       slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff"
+	@echo "scan:  slice-stitch cluster-stitch scan-sim scan-sim-fault check-floorplan check-floorplan-fault"
+	@echo "own:   measure measure-faults flat-timing clock-report cell-shares reset-sim (each with -fault)"
+	@echo "ci:    ci ci-function ci-flow ci-early"
+	@echo "model: model model-seeds"
 
 # flow settings
 
