@@ -13,7 +13,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(FLOW_LAYERS) -clock M4-[lindex [split $::env(FLOW_LAYERS) -] 1]
 
 # The platform estimates clock wires at 51 ohm/um, and the tree routes on M4 to M6. M5's 19 ohm/um
-# with 0.12 fF/um put the flops' arrivals of the routed slice within 3 ps of its extraction.
+# with 0.12 fF/um put the mean flop arrival of the routed slice within 3 ps of its extraction.
 set_wire_rc -clock -resistance 0.0193 -capacitance 0.12
 
 # The tree builder puts macro clock pins on a macro tree of their own, far ahead of the flops, so
@@ -60,6 +60,8 @@ puts "clock balance: $::clock_pads pad buffers"
 # pass the target is kept. Pads then bring each branch to 50 ps ahead of the flops' mean.
 set flop_mean [expr {[dict get [lindex [::clock_arrival::measure clk] 2] ss] * 1e12}]
 set sram_target [expr {$flop_mean - 50.0}]
+
+# candidate taps, the nets of the tree builder's own BUFx12
 set dbu [$block getDbUnitsPerMicron]
 set taps {}
 foreach net [clock_nets $root] {
@@ -68,6 +70,8 @@ foreach net [clock_nets $root] {
   set location [[sta::sta_to_db_inst [$driver instance]] getLocation]
   lappend taps [list $net [clock_arrival $driver ss] {*}$location]
 }
+
+# clock pins by macro, one branch each
 set macros {}
 foreach iterm $macro_pins {
   dict lappend macros [[$iterm getInst] getName] $iterm
@@ -101,6 +105,7 @@ dict for {name iterms} $macros {
   $tap setPlacementStatus PLACED
   global_connect
 
+  # the eight best taps by distance and room are timed in turn
   set ranked {}
   foreach entry $taps {
     lassign $entry net arrival x y
@@ -134,6 +139,8 @@ dict for {name iterms} $macros {
   puts [format "clock branch of %s from %s" $name [get_full_name $net]]
   incr index
 }
+
+# pads ahead of each branch
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach {name iterms} $macros {
@@ -154,6 +161,10 @@ write_stage_summary 7_cts_balanced
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# scan_en is left free so that shift paths get hold repair. Its functional budget of 600 ps binds no
+# setup path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+set_false_path -setup -from [get_ports scan_en]
 
 # setup and hold at both corners, with margin for routing and for flat timing in the top
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10

@@ -27,7 +27,7 @@ if {![design_is_routed]} {
 # the database is written before extraction, which drops the router's patches
 write_db $build/9_route.odb
 
-# extraction fills the database, and the timer sees it through a SPEF; the kit has one set of rules
+# Extraction fills the database, and the timer sees it through a SPEF. The kit has one set of rules.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_route.spef
 foreach corner $corners {
@@ -38,6 +38,11 @@ foreach corner $corners {
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# scan_en is left free so that shift paths get hold repair. Its functional budget of 600 ps binds no
+# setup path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+set_false_path -setup -from [get_ports scan_en]
+
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/9_setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \

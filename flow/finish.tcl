@@ -5,8 +5,13 @@ set design $::env(FLOW_DESIGN)
 set build $::env(FLOW_BUILD)/$design
 read_db $build/9_route.odb
 
-# Plain fill only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill only: decap cells placed after routing can break spacing to the wires. Each flavour has
+# its own implant, so each row gap takes fill of its neighbours' flavour.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -25,6 +30,11 @@ foreach corner $corners {
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# scan_en is left free so that shift paths get hold repair. Its functional budget of 600 ps binds no
+# setup path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+set_false_path -setup -from [get_ports scan_en]
+
 set reports $build/reports
 report_parasitic_annotation -report_unannotated > $reports/final_annotation.rpt
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \

@@ -8,10 +8,15 @@ read_db $build/7_cts.odb
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# scan_en is left free so that shift paths get hold repair. Its functional budget of 600 ps binds no
+# setup path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+set_false_path -setup -from [get_ports scan_en]
+
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
-# M1 holds the cell pins and rails, so signals start on M2; the clock stays on M4 and above
+# M1 holds the cell pins and rails, so signals start on M2 and the clock on M4
 set top_layer [lindex [split $::env(FLOW_LAYERS) -] 1]
 set_routing_layers -signal $::env(FLOW_LAYERS) -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(FLOW_LAYERS) 0.25

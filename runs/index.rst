@@ -70,6 +70,16 @@ is left free.
      - none at the global-route estimate
      - not routed
      - 4,146.7
+   * - routed slice (run 5)
+     - RTL of 7b7b476
+     - ocu_slice
+     - hand-off views, signoff timing and layout
+     - +47.2
+     - 0
+     - +9.5
+     - 0
+     - 0 (router); decks not run
+     - 1,950.4
 
 .. toctree::
 
@@ -77,4 +87,5 @@ is left free.
    trial_placement
    update_visibility
    stitched_placement
+   slice_routing
    mutants

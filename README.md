@@ -16,10 +16,11 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 ## Status
 
 Both levels are placed at 1.0 GHz from the full RTL, with scan chains stitched; the bench passes at both
-levels, mutants run in CI, and the protocol models pass. The design is **not signed off**: the slice's
-clock tree and routing stages are a first version, the top has no clock tree or routing yet, and no
-full `signoff run` has been made at either level, so every timing, skew, insertion, IR and hold-buffer
-target below is still open (see `signoff/pending`). Figures come from commit 689f5e8 unless a row says
+levels, mutants run in CI, and the protocol models pass. The slice is also routed, with its GDS and
+hand-off views (`make slice-handoff`), and passes the sign-off command's timing and layout groups except
+static IR drop. The design is **not signed off**: the top has no clock tree or routing yet and no full
+`signoff run` has been made at either level, so the flat targets below are still open (see
+`signoff/pending`). Figures come from commit 689f5e8 unless a row says
 otherwise; placement figures rest on ideal clocks and the SRAMs' typical-only Liberty and are estimates.
 
 | target (the specification's) | measured | from |
@@ -29,12 +30,12 @@ otherwise; placement figures rest on ideal clocks and the SRAMs' typical-only Li
 | request to verdict, at most 8 cycles | 7 | bench `+test=workload` |
 | cull rate with updates on every beat, at least 40% | 51.1% | bench `+test=workload` |
 | latency with updates on every beat, at most 32 cycles | 18 | bench `+test=workload` |
-| setup and hold met flat with extracted parasitics, SS and FF, every mode | open: placement only; setup WNS at SS +21.1 ps (slice), +4.5 ps (top), estimates | runs/stitched_placement.rst |
-| skew 100 ps across both levels, SRAM pins included | open: no clock tree at the top | |
+| setup and hold met flat with extracted parasitics, SS and FF, every mode | open: the routed slice alone meets setup (+47.2 ps at SS) and hold (+9.5 ps at FF) in sign-off; the top is placed only (+4.5 ps at SS, estimate) | runs/slice_routing.rst, runs/stitched_placement.rst |
+| skew 100 ps across both levels, SRAM pins included | open: no clock tree at the top; inside the slice the flops spread 26.9 ps at SS and the SRAM pins sit 47 to 57 ps early | runs/slice_routing.rst |
 | insertion delay at most 595 ps | open: no clock tree at the top | |
-| hold buffers under 10% of cell area | open: no hold repair in a committed run | |
-| SLVT at most 35% of cells | 25.4% (slice), 23.5% (top), placed at 0ba3dca | runs/trial_placement.rst |
-| static IR drop 3% per rail (0.75% slice, 2.25% top) | open: not run | |
+| hold buffers under 10% of cell area | 4.67% in the routed slice; top not built | runs/slice_routing.rst |
+| SLVT at most 35% of cells | 24.1% (routed slice), 23.5% (top, placed at 0ba3dca) | runs/slice_routing.rst, runs/trial_placement.rst |
+| static IR drop 3% per rail (0.75% slice, 2.25% top) | missed in the slice: 1.64% VDD, 1.48% VSS at the register file; top not run | runs/slice_routing.rst |
 | slice budgets met in all four placed contexts | open: the flat check exists (`make flat-timing`) and waits for routed databases | |
 | slice utilization 52% at the start, by the plan's measure | 52.0% at floorplan | `make check-floorplan` |
 
