@@ -667,6 +667,10 @@ also the mean arrival of the registers at the far end.
 
 The minimum delays in the ``shift`` mode are those of the ``func`` mode.
 
+The slice's SDC and its sign-off configuration still carry -15 ps as the minimum input delay, 5 ps less
+than the -20 ps derived here. The routed slice meets hold with 9.5 ps to spare at FF under -15 ps; the
+constraints follow this table in the next slice run, and the difference stays listed until then.
+
 Setup at SS. Outside the slice, a spine-side path has the launching register's clock-to-output (about 65 ps
 for an LVT SDFHx1 with the 5% derate), the clock offset between the two registers and the wire along the
 spine. The offset is at most 60 ps. Half of each level's 25 ps spread, 12.5 ps on each side, gives 25 ps,
