@@ -16,9 +16,11 @@ help:
 	@echo "flow:  slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-views"
 	@echo "       cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-global-place cluster-place"
 	@echo "       slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff"
+	@echo "       cluster-cts cluster-global-route cluster-route cluster-final cluster-gds"
 	@echo "scan:  slice-stitch cluster-stitch scan-sim scan-sim-fault check-floorplan check-floorplan-fault"
 	@echo "own:   measure measure-faults flat-timing clock-report cell-shares reset-sim (each with -fault)"
 	@echo "ci:    ci ci-function ci-flow ci-early"
+	@echo "all:   signoff (both levels from the sources, the sign-off command in full, the own checks)"
 	@echo "model: model model-seeds"
 
 # flow settings
@@ -88,18 +90,10 @@ slice-place: slice-stitch
 	  $(SLICE)/5_scan_stitch.odb $(SLICE_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py -- \
 	  $(call tcl_stage,ocu_slice,$(SLICE_PLACE),flow/detail_place.tcl)
 
-# the views come from the placed slice until the slice is routed; each corner gets its own session
+# the top is built on the routed slice's hand-off views (slice-handoff below)
 SLICE_VIEWS := $(SLICE)/views/ocu_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/ocu_slice_$(corner).lib)
 
-slice-views: slice-place
-	$(STAGE) $(SLICE)/views/ocu_slice.lef $(SLICE)/views/lef.log \
-	  $(SLICE)/6_place.odb flow/libraries.tcl flow/views.tcl -- \
-	  $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=lef,flow/views.tcl)
-	for corner in SS TT FF; do \
-	  $(STAGE) $(SLICE)/views/ocu_slice_$$corner.lib $(SLICE)/views/$$corner.log \
-	    $(SLICE)/6_place.odb $(SLICE_SDC) flow/libraries.tcl flow/views.tcl -- \
-	    $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=$$corner,flow/views.tcl) || exit 1; \
-	done
+slice-views: slice-handoff
 
 # cluster flow
 
@@ -236,7 +230,7 @@ SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-SLICE_HANDOFF := $(SLICE)/handoff
+SLICE_HANDOFF := $(SLICE)/views
 
 .PHONY: slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff
 
@@ -270,7 +264,7 @@ slice-gds: slice-final
 	      -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SLICE)/klayout.lyt \
 	      -rd out_file=$(SLICE)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
 
-# hand-off views from the routed slice, each corner in its own session
+# hand-off views from the routed slice, each corner in its own session; the top reads them
 slice-handoff: slice-final slice-gds
 	$(STAGE) $(SLICE_HANDOFF)/ocu_slice.lef $(SLICE_HANDOFF)/lef.log \
 	  $(SLICE)/final.odb flow/libraries.tcl flow/views.tcl -- \
@@ -281,6 +275,44 @@ slice-handoff: slice-final slice-gds
 	    $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=$$corner FLOW_VIEW_DB=$(SLICE)/final.odb FLOW_VIEW_DIR=$(SLICE_HANDOFF),flow/views.tcl) || exit 1; \
 	done
 
+# the top's clock tree, routing and GDS on the routed slice's views. FLOW_SLICE_LATENCY is the
+# routed slice's mean flop insertion at SS from its clock pin (slice routing record), to which the
+# spine's leaf trees are padded.
+SLICE_LATENCY_SS ?= 252
+CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice
+CLUSTER_LEFS := $(SLICE_LEFS) $(SLICE)/views/ocu_slice.lef
+
+.PHONY: cluster-cts cluster-global-route cluster-route cluster-final cluster-gds
+
+cluster-cts: cluster-place
+	$(STAGE) $(CLUSTER)/7_cts.odb $(CLUSTER)/7_cts.log \
+	  $(CLUSTER)/6_place.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/clock_tree.tcl flow/stage_report.tcl flow/cluster/cts.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_SLICE_LATENCY=$(SLICE_LATENCY_SS),flow/cluster/cts.tcl)
+
+cluster-global-route: cluster-cts
+	$(STAGE) $(CLUSTER)/8_global_route.odb $(CLUSTER)/8_global_route.log \
+	  $(CLUSTER)/7_cts.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/global_route.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/global_route.tcl)
+
+cluster-route: cluster-global-route
+	$(STAGE) $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.log \
+	  $(CLUSTER)/8_global_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/detail_route.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/detail_route.tcl)
+
+cluster-final: cluster-route
+	$(STAGE) $(CLUSTER)/final.odb $(CLUSTER)/final.log \
+	  $(CLUSTER)/9_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/finish.tcl)
+
+# the slice streams from its own GDS, whose SRAMs are empty cells
+cluster-gds: cluster-final slice-gds
+	$(STAGE) $(CLUSTER)/final.gds $(CLUSTER)/gds.log $(CLUSTER)/final.def $(CLUSTER_LEFS) $(CELL_GDS) $(SLICE)/final.gds -- \
+	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      --output $(CLUSTER)/klayout.lyt --lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER) && \
+	    env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ocu_cluster -rd in_def=$(CLUSTER)/final.def \
+	      -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(CLUSTER)/klayout.lyt \
+	      -rd out_file=$(CLUSTER)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
+
 # continuous integration
 
 CI_BUILD := build/ci
@@ -290,12 +322,27 @@ SIGNOFF_CORES ?= 6
 ci: ci-function ci-flow check-floorplan check-floorplan-fault ci-early
 
 ci-function:
-	signoff run signoff/ocu_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice
-	signoff run signoff/ocu_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster
+	signoff run signoff/ocu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice
+	signoff run signoff/ocu_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster
 
 ci-early: slice-place cluster-place
 	signoff run signoff/ocu_slice.toml --early $(SLICE)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice.early
 	signoff run signoff/ocu_cluster.toml --early $(CLUSTER)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster.early
+
+# sign-off: both levels rebuilt from the sources, the sign-off command in full on each, then the
+# project's own checks. Every step runs; the target fails if any of them failed.
+SIGNOFF_BUILD := build/signoff
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice-handoff cluster-gds
+	status=0; \
+	signoff run signoff/ocu_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ocu_slice || status=1; \
+	signoff run signoff/ocu_cluster.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ocu_cluster || status=1; \
+	for check in flat-timing clock-report cell-shares reset-sim scan-sim check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # own measurements
 

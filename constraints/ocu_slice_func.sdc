@@ -27,7 +27,7 @@ set outside [at_mean_arrival clk]
 
 # request and credit from the spine
 set_input_delay {*}$outside -max 600 [get_ports {cull_valid cull_data[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {cull_valid cull_data[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {cull_valid cull_data[*]}]
 set_output_delay {*}$outside -max 600 [get_ports cull_credit]
 set_output_delay {*}$outside -min 0 [get_ports cull_credit]
 
@@ -37,26 +37,26 @@ set_output_delay {*}$outside -min 0 [get_ports {sv_valid sv_data[*]}]
 
 # configuration
 set_input_delay {*}$outside -max 600 [get_ports {cfg_epoch[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {cfg_epoch[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {cfg_epoch[*]}]
 
 # retire request and count
 set_input_delay {*}$outside -max 600 [get_ports {rt_valid rt_slot[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {rt_valid rt_slot[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {rt_valid rt_slot[*]}]
 set_output_delay {*}$outside -max 600 [get_ports {rc_valid rc_count[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rc_valid rc_count[*]}]
 
 # depth-result link
 set_input_delay {*}$outside -max 450 [get_ports {dr_valid dr_data[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {dr_valid dr_data[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {dr_valid dr_data[*]}]
 set_output_delay {*}$outside -max 450 [get_ports dr_ready]
 set_output_delay {*}$outside -min 0 [get_ports dr_ready]
 
 # reset and straps
 set_input_delay {*}$outside -max 600 [get_ports {rst_n slice_id[*] cluster_id[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {rst_n slice_id[*] cluster_id[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {rst_n slice_id[*] cluster_id[*]}]
 
 # scan
 set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min -15 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

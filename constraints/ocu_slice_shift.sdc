@@ -26,6 +26,6 @@ set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n slice_id[*] cluster_id[*] cull_valid cull_data[*] cfg_epoch[*] rt_valid rt_slot[*] dr_valid dr_data[*] scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4500 $inputs
-set_input_delay {*}$outside -min -15 $inputs
+set_input_delay {*}$outside -min -20 $inputs
 set_output_delay {*}$outside -max 4500 $outputs
 set_output_delay {*}$outside -min 0 $outputs

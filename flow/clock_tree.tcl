@@ -9,17 +9,28 @@ proc output_net {cell} {
   return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
 }
 
+# a clock gate's clock input, or a buffer's only input
 proc input_pin {cell} {
-  return [get_pins -of_objects $cell -filter "direction==input"]
+  set pins [get_pins -of_objects $cell -filter "direction==input"]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    foreach pin $pins {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        return $pin
+      }
+    }
+  }
+  return $pins
 }
 
-# tree buffers that drive something, and register or macro clock pins, on a clock net
+# tree buffers and clock gates that drive something, and register or macro clock pins, on a clock
+# net; a clock gate counts as a buffer, so that the registers behind it are balanced with the rest
 proc clock_loads {net} {
   set buffers {}
   set sinks {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
     set cell [$pin instance]
-    if {[string match BUF* [get_property $cell ref_name]]} {
+    set gate [expr {[string match ICG* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "CLK"}]
+    if {[string match BUF* [get_property $cell ref_name]] || $gate} {
       if {[get_pins -quiet -of_objects [output_net $cell] -filter "direction==input"] ne ""} {
         lappend buffers $cell
       }

@@ -60,6 +60,15 @@ module ocu_cull_fanout
 
   assign credit_return = {slice3_credit, slice2_credit, slice1_credit, slice0_credit};
 
+  // set once this block has seen its reset: flops power up at any value, and the assertions below
+  // hold only from the first reset on. It feeds nothing but assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credit counters, one entry of each slice's request fifo per credit
   for (genvar k = 0; k < 4; k++) begin : g_credit
     logic [CREDIT_BITS-1:0] credits;
@@ -78,9 +87,10 @@ module ocu_cull_fanout
     // keep one credit for a request that may be accepted in this cycle
     assign credit_ok[k] = credits_next > CREDIT_BITS'(cc_req_ready);
 
-    // a slice returns no more credits than it was given
+    // a slice returns no more credits than it was given, checked from the first reset on: the
+    // reset pipe's flops power up at any value, so the state before the first reset is unknown
     always_ff @(posedge clk) begin
-      if (rst_n === 1'b1) begin
+      if (rst_n === 1'b1 && reset_seen) begin
         credit_count: assert (credits <= CREDIT_BITS'(CULL_FIFO_DEPTH));
       end
     end

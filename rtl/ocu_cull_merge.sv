@@ -161,9 +161,18 @@ module ocu_cull_merge
   // in-order merge of the four slice verdicts
   assign fire = (&present) & ~skid_valid;
 
+  // set once this block has seen its reset: flops power up at any value, and the assertions below
+  // hold only from the first reset on. It feeds nothing but assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every slice verdict belongs to a request that holds verdict space
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && reset_seen) begin
       verdict_reserved: assert (!fire || reserved != '0);
     end
   end

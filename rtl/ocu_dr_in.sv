@@ -122,9 +122,18 @@ module ocu_dr_in
     end
   end
 
+  // set once this block has seen its reset: flops power up at any value, and the assertions below
+  // hold only from the first reset on. It feeds nothing but assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a beat arriving at a full buffer would be lost
   always_ff @(posedge clk) begin
-    overflow: assert (!rst_n || !(second_valid && arrival && !pass));
+    overflow: assert (!rst_n || !reset_seen || !(second_valid && arrival && !pass));
   end
 
 endmodule

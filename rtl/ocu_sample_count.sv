@@ -293,9 +293,18 @@ module ocu_sample_count
     end
   end
 
+  // set once this block has seen its reset: flops power up at any value, and the assertions below
+  // hold only from the first reset on. It feeds nothing but assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one retire request at a time
   always_ff @(posedge clk) begin
-    single_retire: assert (rst_n !== 1'b1 || !(rt_valid && pending));
+    single_retire: assert (rst_n !== 1'b1 || !reset_seen || !(rt_valid && pending));
   end
 
 endmodule

@@ -39,7 +39,6 @@ what = "unread_input"
 names = ["cmd_data[59]", "cmd_data[58]", "cmd_data[47]", "cmd_data[46]", "cmd_data[39]", "cmd_data[38]", "cmd_data[37]", "cmd_data[36]", "cmd_data[31]", "cmd_data[30]", "cmd_data[29]", "cmd_data[28]", "cmd_data[27]", "cmd_data[26]", "cmd_data[25]", "cmd_data[24]", "cmd_data[23]", "cmd_data[22]", "cmd_data[21]", "cmd_data[20]", "cmd_data[19]", "cmd_data[18]", "cmd_data[17]", "cmd_data[15]", "cmd_data[14]"]
 reason = "command bits that no command uses; the specification has them ignored"
 
-# the slices are abstracts at this level, so their current is given here: the specification's
-# estimate of 40 mW a slice at TT with its macros, to be raised to the routed slice's own figure
-[power]
-macro_mw = { ocu_slice = 40.0 }
+# The slices are abstracts at this level. The sign-off command counts each copy with the power of
+# the slice's own run (build/signoff/ocu_slice), 41.9 mW at TT in the routed slice, above the 40 mW
+# a slice that the specification's power-grid section sets as the least to count.

@@ -26,7 +26,7 @@ sdc = ["constraints/ocu_slice_shift.sdc"]
 [[timing.port]]
 name = ["dr_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.45]
+input_ns = [-0.020, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -34,7 +34,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.015, 0.6]
+input_ns = [-0.020, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -42,7 +42,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.015, 4.5]
+input_ns = [-0.020, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

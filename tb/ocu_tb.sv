@@ -1433,10 +1433,16 @@ module ocu_tb;
   // one clock cycle: inputs change and outputs are sampled at the falling edge, so that every
   // transfer is decided half a period before the rising edge that completes it
   bit started;
+  // A start from random values may put clk at 1, and the bench's first write of 0 is then a falling
+  // edge at time 0, before any rising edge has sampled the reset. The cycle work waits for a rising
+  // edge, so that no output is judged before the reset has acted.
+  bit rising_seen;
+  always @(posedge clk)
+    rising_seen = 1'b1;
   event cycle_done;
 
   always @(negedge clk)
-    if (started) begin
+    if (started && rising_seen) begin
       cycle_work();
       -> cycle_done;
     end
@@ -2966,6 +2972,7 @@ module ocu_tb;
       trace_to = -2;
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     errors = 0;
+    rising_seen = 1'b0;
     cycle = 1;
     cluster_id = 2'(cluster_value);
     cid = cluster_value;

@@ -19,10 +19,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the macros' M4 supply rails join the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} \
+# the macros' M4 supply rails join M5 straps of their own, closer than the core's 5.4 um: the
+# register file draws about 5.5 mW over its 8.36 um width, and with the core's straps alone the
+# drop at its supply terminal was 1.64% (slice routing record); the SRAM banks get a 2.7 um pitch
+define_pdn_grid -name regfile -macro -cells {fakeregfile_64x64} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+define_pdn_grid -name banks -macro -cells {fakeram_256x64} \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 

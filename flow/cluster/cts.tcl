@@ -1,0 +1,383 @@
+# The top's clock structure, as the design plan's clocking section draws it: a root buffer at the
+# clock port, a trunk down the spine's centre line to the die centre, an H that branches north and
+# south to the height of the slice clock pins and then east and west to the four pins, and tap
+# buffers below which the tree builder makes the spine's leaf trees. The spine's boundary registers
+# for slice K hang on a tap of the branch that feeds slice K; the outboard depth-result registers on
+# taps in the gap between the slices of each column. Each leaf tree is then padded up to the slice
+# registers' arrival: the slice clock pin's arrival plus the slice's own mean flop insertion.
+source flow/libraries.tcl
+source flow/clock_tree.tcl
+source flow/stage_report.tcl
+
+set design $::env(FLOW_DESIGN)
+set build $::env(FLOW_BUILD)/$design
+read_db $build/6_place.odb
+
+set ::flow_scan_free 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set top_layer [lindex [split $::env(FLOW_LAYERS) -] 1]
+set_routing_layers -signal $::env(FLOW_LAYERS) -clock M4-$top_layer
+set_wire_rc -clock -resistance 0.0193 -capacitance 0.12
+
+# the slice's mean flop insertion at SS from its clock pin, measured on the routed slice
+set slice_latency $::env(FLOW_SLICE_LATENCY)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+
+# ---- boundary registers of each slice, found before the clock net is taken apart: the spine
+# registers that drive a slice input or that a slice output drives, through buffers and inverters
+# only, other than scan and clock
+proc passes_through {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
+}
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+proc drivers_of {net depth} {
+  if {$net eq "NULL" || $depth > 8} { return {} }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {[passes_through $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend found {*}[drivers_of [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc loads_of {net depth} {
+  if {$net eq "NULL" || $depth > 8} { return {} }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {[passes_through $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[loads_of [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set owners [dict create]
+foreach k {0 1 2 3} {
+  foreach iterm [[$block findInst u_slice$k] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "clk" || [string match scan_* $name] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      set registers [drivers_of [$iterm getNet] 0]
+    } elseif {[$iterm isOutputSignal]} {
+      set registers [loads_of [$iterm getNet] 0]
+    } else {
+      continue
+    }
+    foreach register $registers {
+      dict set owners $register $k 1
+    }
+  }
+}
+set boundary [dict create]
+dict for {name slices} $owners {
+  if {[dict size $slices] == 1} {
+    dict set boundary $name [lindex [dict keys $slices] 0]
+  }
+}
+puts "clock: [dict size $boundary] boundary registers belong to one slice, [expr {[dict size $owners] - [dict size $boundary]}] to several"
+
+# ---- geometry
+set die [$block getDieArea]
+set mid_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set pins {}
+foreach k {0 1 2 3} {
+  set box [[[$block findInst u_slice$k] findITerm clk] getBBox]
+  dict set pins $k [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set west_edge [um [[[$block findInst u_slice0] getBBox] xMax]]
+set east_edge [um [[[$block findInst u_slice2] getBBox] xMin]]
+set north_y [lindex [dict get $pins 0] 1]
+set south_y [lindex [dict get $pins 1] 1]
+set centre_y [expr {($north_y + $south_y) / 2.0}]
+set port_box [[$block findBTerm clk] getBBox]
+set port_y [um [$port_box yMin]]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+
+# ---- sinks by branch
+set clock_net [[$block findBTerm clk] getNet]
+set groups [dict create]
+set slice_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq "ocu_slice"} {
+    lappend slice_pins $iterm
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$x < $west_edge} {
+    set group gap_w
+  } elseif {$x > $east_edge} {
+    set group gap_e
+  } elseif {[dict exists $boundary [$inst getName]]} {
+    set group slice[dict get $boundary [$inst getName]]
+  } elseif {$y >= $centre_y} {
+    set group north
+  } else {
+    set group south
+  }
+  dict lappend groups $group $iterm
+}
+dict for {group iterms} $groups {
+  puts "clock: tap $group has [llength $iterms] sinks"
+}
+
+# ---- H buffers, each on the free sites nearest its point, and held there (FIRM) so that no later
+# legalisation moves them
+set site_w [expr {round(0.054 * $dbu)}]
+set row_h [expr {round(0.27 * $dbu)}]
+set row_y0 1e18
+foreach row [$block getRows] {
+  set row_y0 [expr {min($row_y0, [lindex [$row getOrigin] 1])}]
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [expr {([lindex [$row getOrigin] 1] - $row_y0) / $row_h}] [$row getOrient]
+}
+set occupied [dict create]
+proc occupy {x0 y0 x1 y1} {
+  global occupied row_h row_y0
+  for {set r [expr {($y0 - $row_y0) / $row_h}]} {$r * $row_h + $row_y0 < $y1} {incr r} {
+    dict lappend occupied $r [list $x0 $x1]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set halo [expr {round(1.0 * $dbu)}]
+    occupy [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  } else {
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+proc is_free {r x0 x1} {
+  global occupied
+  if {![dict exists $occupied $r]} { return 1 }
+  foreach span [dict get $occupied $r] {
+    if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} { return 0 }
+  }
+  return 1
+}
+proc place_buffer {name master x y} {
+  global block db site_w row_h row_y0 dbu core row_orient
+  set master [$db findMaster $master]
+  set width [$master getWidth]
+  set x_dbu [expr {round($x * $dbu)}]
+  set r0 [expr {int(round(($y * $dbu - $row_y0) / double($row_h)))}]
+  set x_origin [$core xMin]
+  set best {}
+  set best_cost 1e18
+  for {set dr -12} {$dr <= 12} {incr dr} {
+    set r [expr {$r0 + $dr}]
+    set yy [expr {$row_y0 + $r * $row_h}]
+    if {![dict exists $row_orient $r]} continue
+    for {set ds -150} {$ds <= 150} {incr ds} {
+      set xx [expr {$x_origin + (($x_dbu - $width / 2 - $x_origin) / $site_w + $ds) * $site_w}]
+      if {$xx < [$core xMin] || $xx + $width > [$core xMax]} continue
+      set cost [expr {abs($xx + $width / 2 - $x_dbu) + abs($yy + $row_h / 2 - $y * $dbu)}]
+      if {$cost >= $best_cost} continue
+      if {[is_free $r $xx [expr {$xx + $width}]]} {
+        set best [list $xx $yy $r]
+        set best_cost $cost
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no free sites for $name near $x $y"
+  }
+  lassign $best xx yy r
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [dict get $row_orient $r]
+  $inst setLocation $xx $yy
+  $inst setPlacementStatus FIRM
+  occupy $xx $yy [expr {$xx + $width}] [expr {$yy + $row_h}]
+  return $inst
+}
+proc clock_net_create {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set big BUFx12_ASAP7_75t_L
+set root [place_buffer clk_h_root $big $mid_x [expr {$port_y - 3.0}]]
+set centre [place_buffer clk_h_centre $big $mid_x $centre_y]
+set north [place_buffer clk_h_north $big $mid_x $north_y]
+set south [place_buffer clk_h_south $big $mid_x $south_y]
+# the gap taps stand at the outboard end of the gap between the slices of a column
+set gap_w [place_buffer clk_tap_gap_w $big [expr {$core_x0 + 2.0}] $centre_y]
+set gap_e [place_buffer clk_tap_gap_e $big [expr {$core_x1 - 2.0}] $centre_y]
+set tap_n [place_buffer clk_tap_north $big $mid_x [expr {$north_y + 1.0}]]
+set tap_s [place_buffer clk_tap_south $big $mid_x [expr {$south_y - 1.0}]]
+set branch {}
+set tap_k {}
+foreach k {0 1 2 3} {
+  lassign [dict get $pins $k] px py
+  set bx [expr {$px < $mid_x ? $px + 1.8 : $px - 1.8}]
+  dict set branch $k [place_buffer clk_h_slice$k $big $bx $py]
+  dict set tap_k $k [place_buffer clk_tap_slice$k $big $bx [expr {$py + ($k % 2 == 0 ? -1.0 : 1.0)}]]
+}
+
+# port to root, root to centre, centre to the two H nodes and the gap taps, each node to its two
+# slice branches and its leaf tap, each branch to its slice pin and its boundary tap
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+[$root findITerm A] connect $clock_net
+set trunk [clock_net_create clk_h_trunk]
+[$root findITerm Y] connect $trunk
+[$centre findITerm A] connect $trunk
+set legs [clock_net_create clk_h_legs]
+[$centre findITerm Y] connect $legs
+foreach inst [list $north $south $gap_w $gap_e] {
+  [$inst findITerm A] connect $legs
+}
+foreach {node side tap} [list $north n $tap_n $south s $tap_s] {
+  set net [clock_net_create clk_h_arms_$side]
+  [$node findITerm Y] connect $net
+  [$tap findITerm A] connect $net
+  foreach k [expr {$side eq "n" ? {0 2} : {1 3}}] {
+    [[dict get $branch $k] findITerm A] connect $net
+  }
+}
+set tap_nets {}
+foreach k {0 1 2 3} {
+  set net [clock_net_create clk_h_slice$k]
+  [[dict get $branch $k] findITerm Y] connect $net
+  [[$block findInst u_slice$k] findITerm clk] connect $net
+  [[dict get $tap_k $k] findITerm A] connect $net
+}
+
+# each tap drives its group of sinks
+foreach {group tap} [list north $tap_n south $tap_s gap_w $gap_w gap_e $gap_e \
+                       slice0 [dict get $tap_k 0] slice1 [dict get $tap_k 1] \
+                       slice2 [dict get $tap_k 2] slice3 [dict get $tap_k 3]] {
+  set net [clock_net_create clk_tap_$group]
+  [$tap findITerm Y] connect $net
+  if {[dict exists $groups $group]} {
+    foreach iterm [dict get $groups $group] {
+      $iterm connect $net
+    }
+  }
+  lappend tap_nets [$net getName]
+}
+global_connect
+
+# every gated net is listed, or the tree builder leaves it unbuffered; the tree builder finds no
+# escaped bus name, so each gated net is renamed after its gate's index
+set gated_nets {}
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net rename clk_gated_$gate_index
+      lappend gated_nets [$net getName]
+      incr gate_index
+    }
+  }
+}
+puts "clock: [llength $tap_nets] tap nets and [llength $gated_nets] gated nets for the leaf trees"
+
+# leaf trees
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -distance_between_buffers 20 -dont_use_dummy_load
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+write_stage_summary 7_cts_tree
+foreach name {clk_h_root clk_h_centre clk_h_north clk_h_south clk_h_slice0 clk_h_slice1 clk_h_slice2 clk_h_slice3 clk_tap_north clk_tap_south clk_tap_gap_w clk_tap_gap_e clk_tap_slice0} {
+  set inst [$block findInst $name]
+  set pin [get_pins $name/Y]
+  puts [format "clock: %s at %.2f %.2f, output %.1f ps, slew %.1f ps" $name {*}[lmap v [$inst getLocation] {um $v}] \
+    [clock_arrival $pin ss] [expr {[get_property $pin slew_max] * 1e12}]]
+}
+
+# the slice registers' mean arrival: the mean of the slice clock pins plus the slice's insertion
+proc slice_target {} {
+  global slice_latency
+  set sum 0.0
+  foreach k {0 1 2 3} {
+    set arrival [clock_arrival [get_pins u_slice$k/clk] ss]
+    puts [format "clock: slice %d clock pin at %.1f ps (SS)" $k $arrival]
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / 4.0 + $slice_latency}]
+}
+set target [slice_target]
+puts [format "clock: spine registers' target %.1f ps at SS" $target]
+
+# pads below each tap, in a few passes
+set pad_step 22.0
+set ::clock_pads 0
+set taps [list $tap_n $tap_s $gap_w $gap_e {*}[dict values $tap_k]]
+foreach pass {1 2 3} {
+  foreach tap $taps {
+    set cell [get_cells [$tap getName]]
+    if {[get_pins -quiet -of_objects [output_net $cell] -filter "direction==input"] eq ""} continue
+    set needs [dict create]
+    subtree_need $cell $target needs
+    pad_subtree $cell $needs 0.0 $pad_step
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+puts "clock balance: $::clock_pads pad buffers"
+detailed_placement
+estimate_parasitics -placement
+write_stage_summary 7_cts_balanced
+
+# port delays count from the registers' mean arrival once the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# scan_en is left free so that shift paths get hold repair. Its functional budget binds no setup
+# path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+set_false_path -setup -from [get_ports scan_en]
+
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/7_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/7_hold_ff.rpt
+write_stage_summary 7_cts
+
+global_connect
+write_db $build/7_cts.odb
