@@ -278,7 +278,7 @@ slice-handoff: slice-final slice-gds
 # the top's clock tree, routing and GDS on the routed slice's views. FLOW_SLICE_LATENCY is the
 # routed slice's mean flop insertion at SS from its clock pin (slice routing record), to which the
 # spine's leaf trees are padded.
-SLICE_LATENCY_SS ?= 252
+SLICE_LATENCY_SS ?= 248
 CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice
 CLUSTER_LEFS := $(SLICE_LEFS) $(SLICE)/views/ocu_slice.lef
 

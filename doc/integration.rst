@@ -10,7 +10,7 @@ and test the cluster, and what the top needs to place the slices.
 Outline and pins
 ----------------
 
-The cluster's die is 187.200 x 228.150 um, with its core 1.08 um inside the die on every side. The
+The cluster's die is 191.088 x 228.150 um, with its core 1.08 um inside the die on every side. The
 ``cc_``, ``cmd_`` and ``fe_`` links, ``clk``, ``rst_n`` and ``cluster_id`` sit on the north edge at the
 spine, and ``qr_`` and the scan ports on the south edge. The ``drK_`` pins sit on the west edge for K = 0
 and 1 and on the east edge for K = 2 and 3, level with the depth-result pins of slice K. Signals are routed
@@ -130,8 +130,8 @@ The slice abstract is drawn for the east side, with its spine pins on the west e
 the mirrored copy. Its width is a multiple of 0.144 um (the M1 and M5 pitches) and its height a multiple of
 the 0.27 um row, so the mirrored copy keeps its vertical tracks and rows on grid. Each slice
 (76.464 x 106.920 um) is placed with ``place_macro`` on the top's track grid. The two slices of a column
-are 10.0 um apart, within the specification's 12 um, and the spine strip between the columns is 23.8 um
-wide. Each column has a strip of at least 4 um on its outboard side (4.1 um west, 4.2 um east) for the
+are 10.0 um apart, within the specification's 12 um, and the spine strip between the columns is 23.3 um
+wide. Each column has a strip of at least 6 um on its outboard side (6.3 um west, 6.4 um east) for the
 depth-result port registers of the top.
 
 Power

@@ -476,18 +476,21 @@ and over the slices on M7 only. The flow builds the top outline from the slice o
    * - item
      - value
    * - die width
-     - 2 x (1.08 + 4 + 76.464) + 24 = 187.088 um, rounded up to 187.200 um (1,300 x 0.144)
+     - 2 x (1.08 + 6 + 76.464) + 24 = 191.088 um (1,327 x 0.144)
    * - die height
      - southern slices at 2.112 um and northern slices at 119.040 um (both on the 0.192 um track grid),
        plus 106.920 um, a 1 um halo and the 1.08 um margin, rounded up to 228.150 um (845 rows)
    * - spine strip
-     - 23.8 um (23.760 um between the columns, which stand on the 0.432 um grid)
+     - 23.3 um (23.328 um between the columns, which stand on the 0.432 um grid)
    * - gap between the slices of a column
      - 10.0 um (10.008 um), against the specification's 12 um
    * - outboard strips, core edge to slice
-     - 4.1 um west, 4.2 um east
+     - 6.3 um west, 6.4 um east
 
-The outline first planned gave about 200 x 250 um by the same sums. The slices are placed with
+The outline first planned gave about 200 x 250 um by the same sums. The outboard strips were 4 um at
+first (4.1 and 4.2 um): with the slices' 1 um halo that left 3.1 um of rows for the depth-result port
+registers, their hold buffers and the input buffers, and the top's first global route stopped when
+detailed placement found no room there (DPL-0036; first full pass record). They are 6 um now. The slices are placed with
 ``place_macro`` on the top's track grid, the west pair MY and the east pair R0.
 Their boundary registers in the spine stand level with the slice pins that they serve, so that each
 crossing is a short flop-to-flop path.
@@ -667,9 +670,7 @@ also the mean arrival of the registers at the far end.
 
 The minimum delays in the ``shift`` mode are those of the ``func`` mode.
 
-The slice's SDC and its sign-off configuration still carry -15 ps as the minimum input delay, 5 ps less
-than the -20 ps derived here. The routed slice meets hold with 9.5 ps to spare at FF under -15 ps; the
-constraints follow this table in the next slice run, and the difference stays listed until then.
+The slice's SDC and its sign-off configuration carry these figures, -20 ps included.
 
 Setup at SS. Outside the slice, a spine-side path has the launching register's clock-to-output (about 65 ps
 for an LVT SDFHx1 with the 5% derate), the clock offset between the two registers and the wire along the
@@ -678,7 +679,7 @@ the slice pins add 10 ps, and the 5% derate on the 250 ps of clock path on each 
 do not share adds 25 ps. That leaves about 475 ps of the 600 ps for the spine's wires and repeaters, enough
 for a request register at the north end to reach the southern slices. Inside, 1,000 - 600 - 30 ps of
 uncertainty leaves 370 ps for the port buffer, at most 20 um of wire and the register's setup, which need
-about 100 ps. The ``dr_`` port registers stand in the 4 um strip next to the slice's depth-result pins, so
+about 100 ps. The ``dr_`` port registers stand in the 6 um strip next to the slice's depth-result pins, so
 their outside part is short and 450 ps is enough.
 
 Hold at FF. The launching register's clock-to-output is at least 25 ps, and the clock offset between a
@@ -698,7 +699,9 @@ Power grid and static IR drop
 
 The slice grid has M1 and M2 rails on every row pair (0.54 um pitch), M5 straps 0.12 um wide and M6 straps
 0.288 um wide, both on a 5.4 um pitch. The M6 straps are the slice's supply pins. The macros' M4 supply
-rails join the M5 straps that cross them. The top has M5 and M6 straps over the spine, M7 straps that cross
+rails join M5 straps of their own: 1.08 um apart over the register file and 2.7 um apart over the banks.
+With the core's 5.4 um straps alone, the register file's 5.5 mW reached its rails at one or two points
+each, and the routed slice read 1.64% of drop at its supply terminal (slice routing record). The top has M5 and M6 straps over the spine, M7 straps that cross
 and join the slices' M6 pins, and an M8 and M9 mesh. The top is fed at supply points on M9 on a 40 um
 pitch for each rail, each point a pad-sized group on the straps.
 
@@ -724,11 +727,11 @@ add. At the typical corner's 0.70 V:
 Estimated power at TT is 40 mW a slice, macros included (each bank counts 4 mW and each register file
 3 mW, 19 mW a slice), and 15 mW for the spine, 175 mW in all. The 40 mW were estimated for the slice
 first planned, and are kept for the smaller slice as a bound. That is 250 mA on each rail, or about 8 mA at
-each of the 30 supply points of a rail on the die of 187.200 x 228.150 um. The power density of
-4.1 W/mm2 is 2.56 times the 1.6 W/mm2 at which a grid of this kind (M9 at 0.4 ohm a square, points on the
+each of the 30 supply points of a rail on the die of 191.088 x 228.150 um. The power density of
+4.0 W/mm2 is 2.51 times the 1.6 W/mm2 at which a grid of this kind (M9 at 0.4 ohm a square, points on the
 straps under a 16 um pad, 50 um apart) read 1.3% of drop, as the sign-off command's notes on closing
 record for ASAP7. The drop grows with the power density and with the square of the pitch, so the estimate
-is 1.3% x 2.56 x (40/50)^2 = 2.1% for the top, against its 2.25%. At a 50 um pitch it would be 3.3%. The
+is 1.3% x 2.51 x (40/50)^2 = 2.1% for the top, against its 2.25%. At a 50 um pitch it would be 3.3%. The
 margin is small, so the grid-only IR run of the top is made before placement, and a miss there is met by a
 closer supply pitch. A slice's own drop from its pins is typically about 0.2%, against its 0.75%.
 

@@ -30,8 +30,9 @@ estimate_parasitics -global_routing
 write_stage_summary 8_global_route_first
 
 # electrical and timing repair on the routed estimates, each followed by legal rows and a reroute
-# of the nets that moved
-repair_design
+# of the nets that moved. Slew and load keep 10% in hand: the routed slice read 326 ps at 13 scan
+# enable pins against the 320 ps limit after a repair without margin.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt

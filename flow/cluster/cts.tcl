@@ -319,8 +319,8 @@ write_stage_summary 7_cts_tree
 foreach name {clk_h_root clk_h_centre clk_h_north clk_h_south clk_h_slice0 clk_h_slice1 clk_h_slice2 clk_h_slice3 clk_tap_north clk_tap_south clk_tap_gap_w clk_tap_gap_e clk_tap_slice0} {
   set inst [$block findInst $name]
   set pin [get_pins $name/Y]
-  puts [format "clock: %s at %.2f %.2f, output %.1f ps, slew %.1f ps" $name {*}[lmap v [$inst getLocation] {um $v}] \
-    [clock_arrival $pin ss] [expr {[get_property $pin slew_max] * 1e12}]]
+  puts [format "clock: %s at %.2f %.2f, output at %.1f ps (SS)" $name {*}[lmap v [$inst getLocation] {um $v}] \
+    [clock_arrival $pin ss]]
 }
 
 # the slice registers' mean arrival: the mean of the slice clock pins plus the slice's insertion

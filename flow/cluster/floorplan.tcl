@@ -13,7 +13,7 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 # die: two slice columns around the spine, a strip outboard of each for the depth-result ports
 set margin 1.08
-set strip 4.0
+set strip 6.0
 set spine 24.0
 set halo 1.0
 set slice_gap 10.0

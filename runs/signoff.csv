@@ -1,0 +1,18 @@
+name,figure,value
+ocu_slice,bench_cull_latency_cycles,7
+ocu_slice,bench_cull_latency_updates_cycles,18
+ocu_slice,bench_cull_rate_pct,100
+ocu_slice,bench_cull_rate_updates_pct,51.1
+ocu_slice,bench_sample_rate_pct,99.7
+ocu_slice,cell_area_um2,1952.35
+ocu_slice,core_area_um2,7784.09
+ocu_slice,die_area_um2,8175.53
+ocu_slice,excepted_endpoints,0
+ocu_slice,exceptions,2
+ocu_slice,hold_slack_ns,0.011923
+ocu_slice,period_ns,1
+ocu_slice,power_mw,41.8867
+ocu_slice,setup_slack_ns,0.049226
+ocu_slice,synth_cells,13986
+ocu_slice,timed_endpoints,8150
+ocu_slice,wire_length_um,99949.3
