@@ -110,6 +110,8 @@ foreach k {0 1 2 3} {
 }
 set west_edge [um [[[$block findInst u_slice0] getBBox] xMax]]
 set east_edge [um [[[$block findInst u_slice2] getBBox] xMin]]
+set west_strip [um [[[$block findInst u_slice0] getBBox] xMin]]
+set east_strip [um [[[$block findInst u_slice2] getBBox] xMax]]
 set north_y [lindex [dict get $pins 0] 1]
 set south_y [lindex [dict get $pins 1] 1]
 set centre_y [expr {($north_y + $south_y) / 2.0}]
@@ -133,16 +135,17 @@ foreach iterm [$clock_net getITerms] {
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$x < $west_edge} {
+  # the outboard strips go to the gap taps; spine cells that the placer put in the rows between the
+  # slices of a column go with the spine's north or south tap, since a gap tap's tree would otherwise
+  # span both the strip and the gap rows (a first run clocked such leaves 120 ps late)
+  if {$x < $west_strip} {
     set group gap_w
-  } elseif {$x > $east_edge} {
+  } elseif {$x > $east_strip} {
     set group gap_e
-  } elseif {[dict exists $boundary [$inst getName]]} {
+  } elseif {$x >= $west_edge && $x <= $east_edge && [dict exists $boundary [$inst getName]]} {
     set group slice[dict get $boundary [$inst getName]]
-  } elseif {$y >= $centre_y} {
-    set group north
   } else {
-    set group south
+    set group [expr {$y >= $centre_y ? "north" : "south"}]
   }
   dict lappend groups $group $iterm
 }
@@ -353,6 +356,43 @@ foreach pass {1 2 3} {
   sta::worst_slack_cmd max
 }
 puts "clock balance: $::clock_pads pad buffers"
+
+# Sinks that share a net with tree buffers are padded above only as far as the buffers' subtrees
+# allow, and the tree builder leaves such groups (registers beside clock gates) up to 55 ps early.
+# They get pads of their own, ahead of the sinks alone.
+proc pad_sinks {tap target step} {
+  set padded 0
+  foreach net [clock_nets $tap] {
+    lassign [clock_loads $net] buffers sinks
+    if {![llength $buffers] || ![llength $sinks]} continue
+    set sum 0.0
+    foreach sink $sinks {
+      set sum [expr {$sum + [clock_arrival $sink ss]}]
+    }
+    set count [expr {int(floor(($target - $sum / [llength $sinks]) / (1.2 * $step) + 0.5))}]
+    if {$count <= 0} continue
+    set driver [[get_pins -of_objects $net -filter "direction==output"] instance]
+    set location [lmap v [[sta::sta_to_db_inst $driver] getLocation] {expr {$v / double($::dbu)}}]
+    # each insertion puts a new pad between the sinks and the pads before it
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $sinks -location $location \
+        -buffer_name clkpad -net_name clknet_pad
+    }
+    incr padded $count
+  }
+  return $padded
+}
+foreach pass {1 2} {
+  set padded 0
+  foreach tap $taps {
+    set cell [get_cells [$tap getName]]
+    if {[get_pins -quiet -of_objects [output_net $cell] -filter "direction==input"] eq ""} continue
+    incr padded [pad_sinks $cell $target $pad_step]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts "clock balance: $padded pads ahead of sinks beside tree buffers"
+}
 detailed_placement
 estimate_parasitics -placement
 write_stage_summary 7_cts_balanced
