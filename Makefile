@@ -16,7 +16,7 @@ help:
 	@echo "flow:  slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-views"
 	@echo "       cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-global-place cluster-place"
 	@echo "       slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff"
-	@echo "       cluster-cts cluster-global-route cluster-route cluster-final cluster-gds"
+	@echo "       cluster-cts cluster-global-route cluster-route cluster-final cluster-gds images"
 	@echo "scan:  slice-stitch cluster-stitch scan-sim scan-sim-fault check-floorplan check-floorplan-fault"
 	@echo "own:   measure measure-faults flat-timing clock-report cell-shares reset-sim (each with -fault)"
 	@echo "ci:    ci ci-function ci-flow ci-early"
@@ -312,6 +312,19 @@ cluster-gds: cluster-final slice-gds
 	    env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ocu_cluster -rd in_def=$(CLUSTER)/final.def \
 	      -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(CLUSTER)/klayout.lyt \
 	      -rd out_file=$(CLUSTER)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
+
+# pictures of both levels' GDS, as committed in runs/ (ocu_slice_final.png, ocu_cluster_final.png)
+.PHONY: images
+images: slice-gds cluster-gds
+	mkdir -p build/images
+	$(PYTHON_EXE) flow/gds_image.py $(SLICE)/final.gds build/images/ocu_slice_final.png 500
+	$(PYTHON_EXE) flow/gds_image.py $(CLUSTER)/final.gds build/images/ocu_cluster_final.png 500
+
+# worst-path excerpts of both levels' sign-off runs, as committed in runs/
+.PHONY: excerpts
+excerpts:
+	scripts/path_excerpts.sh $(SIGNOFF_BUILD)/ocu_slice ocu_slice > runs/worst_paths_ocu_slice.txt
+	scripts/path_excerpts.sh $(SIGNOFF_BUILD)/ocu_cluster ocu_cluster > runs/worst_paths_ocu_cluster.txt
 
 # continuous integration
 

@@ -901,23 +901,35 @@ The project's own scripts cover what the sign-off command does not measure.
        keep-outs, pin sides, macro orientation, chains and routing layers)
      - ``make check-floorplan``, shown to fail by ``make check-floorplan-fault``
    * - four-state simulation (Icarus) in which no control output is unknown after reset
-     - planned
-   * - flat timing across both levels at SS and FF, in both modes, with each slice instance's parasitics
-     - planned
-   * - flat clock report, with insertion at every slice flop and SRAM clock pin, and the skew
-     - planned
-   * - hold-buffer share and SLVT share on the final layout
-     - planned
+     - ``make reset-sim``, shown to fail by ``make reset-sim-fault``
+   * - flat timing across both levels at SS and FF, in both modes, with each slice instance's parasitics,
+       and the slice budgets in each of the four placed contexts
+     - ``make flat-timing``, shown to fail by ``make flat-timing-fault``
+   * - flat clock report, with insertion at every slice clock pin, slice flop and SRAM clock pin, and the
+       skew across both levels
+     - ``make clock-report``, shown to fail by ``make clock-report-fault``
+   * - hold-buffer share, SLVT share and utilization on the final layout
+     - ``make cell-shares``, shown to fail by ``make cell-shares-fault``
+   * - clock-pin slew on every clock-tree pin
+     - not needed: no SDC of either level sets a clock-path slew limit, and the sign-off command's
+       electrical check covers every pin's slew against Liberty
 
 Each such check fails on a missing input or an unread report, and is shown to fail once on a bad input.
 ``make ci-flow`` takes the slice through global placement and fails on an unconstrained endpoint, an SDC
 object that matches nothing, an illegal macro or an unconnected supply.
 
-Sign-off is the installed ``signoff`` command, configured for the slice and for the top. Running its lock,
-design and bench checks, with mutants, and its early checks on each placed level in CI is planned, and so
-is a ``make signoff`` that rebuilds every level from a clean checkout to GDS and runs the command and the
-scripts above.
+Sign-off is the installed ``signoff`` command, configured for the slice and for the top. CI runs its lock,
+design, bench, coverage and mutants checks on both levels, and its early checks on each placed level.
+``make signoff`` rebuilds every level from a clean checkout to GDS, runs the command in full on the slice
+and then on the top, and runs the scripts above; it fails if any of them fails.
 Every miss stands in the pending list with its figure until it is met.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit named in the README's status section. Coverage by the bench is 100% of
+lines and branches at both levels (the sign-off command's coverage check, at least 90%). A later RTL
+change needs a reason from a report, a review or a failing test, written in its commit message.
 
 Flow
 ----
@@ -939,7 +951,8 @@ its inputs changes.
      - ``make slice-floorplan``, ``make cluster-floorplan``
    * - power grid
      - rails, straps and macro connections, supply pins on M6 (slice) or supply points on M9 (top)
-     - ``make slice-pdn``, ``make cluster-pdn`` (supply points planned)
+     - ``make slice-pdn``, ``make cluster-pdn``; the top's supply points are set in its sign-off
+       configuration
    * - scan swap
      - every DFFHQN to SDFH by odb
      - ``make slice-scan``, ``make cluster-scan``
@@ -950,17 +963,17 @@ its inputs changes.
    * - clock tree
      - trunk and H by script at the top, leaf trees by the tree builder, SRAM clock pins moved to the
        register tree, balancing buffers, timing repair at SS and FF
-     - ``make slice-cts`` (top planned)
+     - ``make slice-cts``, ``make cluster-cts``
    * - routing
      - global and detailed routing, signals to M6 in the slice and to M7 at the top
-     - ``make slice-route`` (top planned)
+     - ``make slice-route``, ``make cluster-route``
    * - ECO
      - scripts on the frozen database, with any RTL or test change as a patch applied to a copy
      - planned
    * - views
      - GDS, LEF, netlist, SPEF, SDC, and one Liberty per corner, each written in its own session
-     - ``make slice-views`` (from the placed slice), ``make slice-gds`` and ``make slice-handoff`` (from
-       the routed slice), top planned
+     - ``make slice-gds`` and ``make slice-handoff`` (the slice's views, from its routed database, which
+       the top reads), ``make cluster-gds``
 
 The slice runs first, and its abstract feeds the top. The views are written from an SDC without a driving
 cell on the clock port, since the timing model would otherwise count that cell into every arc.

@@ -57,3 +57,70 @@ Slice: power grid over the macros, and the second full run
    These are scan-enable pins: repair_design ran without margin at global route, and routing added the
    rest. Change: repair_design -slew_margin 10 -cap_margin 10 at global route (both levels); the slice
    is routed again from global route.
+
+Slice: third full run
+---------------------
+
+::
+
+   Run: make slice-handoff from global route with the slew margin, then signoff run in full
+   (build/signoff/ocu_slice), 6 threads.
+
+   Result: SIGNOFF PASS ocu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+   faults. electrical passes (no pin over 0.32 ns), ir 0.748% / 0.725% (estimate: the SRAMs' power is
+   their Liberty's only), setup +49.2 ps at SS, hold +11.9 ps at FF, 41.9 mW at TT, 13,986 cells after
+   synthesis, 1,952.3 um2 of cells. Flops at 248.2 ps mean insertion at SS (spread 27.2 ps), 147.2 ps
+   at FF (20.7 ps); hold buffers 4.90% of cell area, SLVT 24.5% of cells (flow's final report).
+
+Top: first clock tree and global route
+--------------------------------------
+
+::
+
+   Run: make cluster-gds on the routed slice's views, 8 threads, outboard strips 4 um (commit a9961e2).
+
+   Tool lines (flow/cluster/cts.tcl):
+     clock: 664 boundary registers belong to one slice, 53 to several
+     clock: tap north has 1685 sinks ... tap gap_w has 905 sinks, tap gap_e has 509 sinks
+     clock: slice 0..3 clock pin at 164.5, 164.9, 164.5, 164.9 ps (SS)
+     clock: spine registers' target 412.7 ps at SS      (pins' mean + the slice's 248 ps)
+     clock balance: 652 pad buffers
+     flop clock at ss: 5798 pins, mean 408.7 ps, 396.8 to 427.4 ps, spread 30.5 ps
+     [INFO RSZ-0032] Inserted 3513 hold buffers.
+   Global route then stopped:
+     [INFO DPL-0034] Detailed placement failed on the following 5 instances:
+     [INFO DPL-0035]  u_dr1_port/skid_data\[110\]$_DFF_P_ ... input225, input226
+     [ERROR DPL-0036] Detailed placement failed.
+
+   Diagnosis. The west strip held 2,593 cells in its southern half at 55% of its 4.1 um width, but
+   the slices' 1 um halo leaves only 3.1 um of rows there, about 73% to 88% in the busiest 10 um
+   bins, and the repair at global route (now with a slew margin) found no room for its buffers.
+
+   Fix. Outboard strips of 6 um (flow/cluster/floorplan.tcl); die 191.088 x 228.150 um.
+
+Top: the tree on the wider strips
+---------------------------------
+
+::
+
+   Run: make cluster-gds from the floorplan, 8 threads (commit 4dfae51). The tree step stopped with
+   DPL-0036 on 334 instances after 5,343 hold buffers; before repair:
+     flop clock at ss: 5798 pins, mean 412.0 ps, 397.8 to 533.0 ps, spread 135.2 ps
+
+   Diagnosis (scratch session on the balanced tree, latest sink traced to the port):
+     533.0 u_dr0_port/skid_data[14]/CLK: clkbuf_leaf_81_clk_tap_gap_w (BUFx8 @3.2 224.4, out 533)
+       <- clkbuf_3_5_1_clk_tap_gap_w (BUFx12 @84.9 106.1, fanout 18, out 306) <- ... <- clk_tap_gap_w
+   The west gap tap's sinks included spine cells that the placer had put in the rows between the
+   two west slices (x 7 to 84 um), so the tree builder's trunk for the gap tap ran back to the
+   spine, and one of its buffers drove 18 leaves up to 120 um away along the strip.
+   With that fixed, the balanced tree still spread 66.4 ps at SS: eight cull-merge registers at
+   358.3 ps sat on a net beside tree buffers whose subtrees were already at the target, so no pad
+   could go above them.
+
+   Fix (flow/cluster/cts.tcl). Only cells in the outboard strips go to the gap taps; the rest go
+   to the north or south tap. Sinks that share a net with tree buffers get pads of their own.
+   Balanced before repair: spread 27.3 ps at SS (397.3 to 424.6 ps, mean 409.1 ps), 24.7 ps at FF.
+   The tree step then inserted 2,868 hold buffers (3.74% of cell area after the step). Of the
+   1,044 hold violators before repair, 827 are port inputs with zero minimum delay at the mean
+   arrival: the early derate on the launch side and the late derate on the capture side of about
+   250 ps of tree give 25 ps, with 8 ps of uncertainty and the flop's hold, about 37 ps each.

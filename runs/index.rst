@@ -81,6 +81,37 @@ is left free.
      - 0 (router); decks not run
      - 1,950.4
 
+   * - slice, full pass (run 8)
+     - 4dfae51
+     - ocu_slice
+     - hand-off views, signoff run in full: SIGNOFF PASS
+     - +49.2
+     - 0
+     - +11.9
+     - 0
+     - 0 (router and decks)
+     - 1,952.3
+   * - top, first clock tree (run T1)
+     - a9961e2
+     - ocu_cluster
+     - global route: stopped (DPL-0036 in the 4 um strip)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - top, wider strips (run T2)
+     - 4dfae51
+     - ocu_cluster
+     - clock tree: stopped (DPL-0036 after 5,343 hold buffers; tree spread 135 ps)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+
 .. toctree::
 
    first_synthesis
@@ -88,4 +119,5 @@ is left free.
    update_visibility
    stitched_placement
    slice_routing
+   full_pass
    mutants

@@ -1,0 +1,27 @@
+"""Writes a small picture of a GDS: every layer at KLayout's default colours, the whole hierarchy.
+
+usage: gds_image.py LAYOUT.gds IMAGE.png WIDTH
+"""
+import sys
+
+import klayout.lay as lay
+
+
+def main(gds_path, image_path, width):
+    view = lay.LayoutView()
+    view.set_config("text-visible", "false")
+    view.set_config("background-color", "#ffffff")
+    view.load_layout(gds_path, True)
+    view.max_hier()
+    # the top cell's outline, without the pin labels that reach past it
+    layout = view.cellview(0).layout()
+    box = view.cellview(0).cell.dbbox()
+    view.zoom_box(box)
+    height = max(1, round(width * box.height() / box.width()))
+    view.save_image(image_path, width, height)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    main(sys.argv[1], sys.argv[2], int(sys.argv[3]))
