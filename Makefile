@@ -16,7 +16,7 @@ help:
 	@echo "flow:  slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-views"
 	@echo "       cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-global-place cluster-place"
 	@echo "       slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff"
-	@echo "       cluster-cts cluster-global-route cluster-route cluster-final cluster-gds images"
+	@echo "       cluster-cts cluster-global-route cluster-route cluster-eco cluster-final cluster-gds images"
 	@echo "scan:  slice-stitch cluster-stitch scan-sim scan-sim-fault check-floorplan check-floorplan-fault"
 	@echo "own:   measure measure-faults flat-timing clock-report cell-shares reset-sim (each with -fault)"
 	@echo "ci:    ci ci-function ci-flow ci-early"
@@ -173,16 +173,20 @@ cluster-stitch: cluster-global-place
 	  $(CLUSTER)/5_global_place.odb $(SLICE_VIEWS) constraints/ocu_cluster_shift.sdc flow/libraries.tcl flow/scan_stitch.tcl -- \
 	  $(call tcl_stage,ocu_cluster,FLOW_BLOCKS=ocu_slice FLOW_SHIFT_SDC=constraints/ocu_cluster_shift.sdc,flow/scan_stitch.tcl)
 
-# shift simulation of the placed netlists, with cell models made from the kit's Liberty
+# shift simulation of the final netlists, with cell models made from the kit's Liberty
 scan-cells:
 	$(STAGE) $(SCAN)/cells.v $(SCAN)/cells.log $(SCAN_LIBERTY) -- \
 	  yosys -q -p 'read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $(SCAN)/cells.v'
 
-scan-netlists: slice-place cluster-place
-	$(STAGE) $(SCAN)/ocu_slice.v $(SCAN)/ocu_slice_netlist.log $(SLICE)/6_place.odb flow/libraries.tcl scripts/scan_netlist.tcl -- \
-	  env SCAN_DATABASE=$(SLICE)/6_place.odb SCAN_NETLIST=$(SCAN)/ocu_slice.v $(OPENROAD) scripts/scan_netlist.tcl
-	$(STAGE) $(SCAN)/ocu_cluster.v $(SCAN)/ocu_cluster_netlist.log $(CLUSTER)/6_place.odb $(SLICE_VIEWS) flow/libraries.tcl scripts/scan_netlist.tcl -- \
-	  env FLOW_BLOCKS=ocu_slice SCAN_DATABASE=$(CLUSTER)/6_place.odb SCAN_NETLIST=$(SCAN)/ocu_cluster.v $(OPENROAD) scripts/scan_netlist.tcl
+# the final (routed) netlists of both levels, with the hold buffers on the scan paths
+SCAN_SLICE_DB ?= $(SLICE)/final.odb
+SCAN_CLUSTER_DB ?= $(CLUSTER)/final.odb
+
+scan-netlists: slice-final cluster-final
+	$(STAGE) $(SCAN)/ocu_slice.v $(SCAN)/ocu_slice_netlist.log $(SCAN_SLICE_DB) flow/libraries.tcl scripts/scan_netlist.tcl -- \
+	  env SCAN_DATABASE=$(SCAN_SLICE_DB) SCAN_NETLIST=$(SCAN)/ocu_slice.v $(OPENROAD) scripts/scan_netlist.tcl
+	$(STAGE) $(SCAN)/ocu_cluster.v $(SCAN)/ocu_cluster_netlist.log $(SCAN_CLUSTER_DB) $(SLICE_VIEWS) flow/libraries.tcl scripts/scan_netlist.tcl -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_BLOCKS=ocu_slice SCAN_DATABASE=$(SCAN_CLUSTER_DB) SCAN_NETLIST=$(SCAN)/ocu_cluster.v $(OPENROAD) scripts/scan_netlist.tcl
 
 scan-sim: scan-netlists scan-cells
 	$(SCAN_SIM) -DDESIGN=ocu_slice -Pscan_shift_tb.CHAINS=4 -o $(SCAN)/slice.vvp \
@@ -196,7 +200,7 @@ scan-sim: scan-netlists scan-cells
 # two flops of the slice trade scan inputs, and the simulation must report the broken chains
 scan-sim-fault: scan-netlists scan-cells
 	mkdir -p $(SCAN)/fault
-	env SCAN_DATABASE=$(SLICE)/6_place.odb SCAN_NETLIST=$(SCAN)/fault/ocu_slice.v \
+	env SCAN_DATABASE=$(SCAN_SLICE_DB) SCAN_NETLIST=$(SCAN)/fault/ocu_slice.v \
 	  $(OPENROAD) tests/cases/scan_swap_si.tcl
 	$(SCAN_SIM) -DDESIGN=ocu_slice -Pscan_shift_tb.CHAINS=4 -o $(SCAN)/fault/slice.vvp \
 	  scripts/scan_shift_tb.sv $(SCAN)/fault/ocu_slice.v $(SCAN_MODELS)
@@ -282,7 +286,7 @@ SLICE_LATENCY_SS ?= 248
 CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice
 CLUSTER_LEFS := $(SLICE_LEFS) $(SLICE)/views/ocu_slice.lef
 
-.PHONY: cluster-cts cluster-global-route cluster-route cluster-final cluster-gds
+.PHONY: cluster-cts cluster-global-route cluster-route cluster-eco cluster-final cluster-gds
 
 cluster-cts: cluster-place
 	$(STAGE) $(CLUSTER)/7_cts.odb $(CLUSTER)/7_cts.log \
@@ -299,10 +303,18 @@ cluster-route: cluster-global-route
 	  $(CLUSTER)/8_global_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/detail_route.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/detail_route.tcl)
 
-cluster-final: cluster-route
+# slew and hold repair on the routed top's extracted parasitics, with incremental routing
+CLUSTER_ECO_HOLD_MARGIN ?= 4
+
+cluster-eco: cluster-route
+	$(STAGE) $(CLUSTER)/9_eco.odb $(CLUSTER)/9_eco.log \
+	  $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.spef $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN),flow/eco.tcl)
+
+cluster-final: cluster-eco
 	$(STAGE) $(CLUSTER)/final.odb $(CLUSTER)/final.log \
-	  $(CLUSTER)/9_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/finish.tcl)
+	  $(CLUSTER)/9_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ROUTED=9_eco,flow/finish.tcl)
 
 # the slice streams from its own GDS, whose SRAMs are empty cells
 cluster-gds: cluster-final slice-gds

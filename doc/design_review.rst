@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Findings R1 to R14 come from the review of the first plan, and
 R15 to R20 from the review of the specification built on it. R21 to R24 are architecture changes made
-while the RTL was written and measured, and F1 to F4 are the findings of the protocol models (*Protocol
+while the RTL was written and measured, R25 and R26 come from the first full pass to GDS, and F1 to F4
+are the findings of the protocol models (*Protocol
 models*, section Findings). Each finding below was fixed in the plan or the specification as stated, and
 no requirement was eased. A covering run written as ``+test=NAME`` is a run of the top-level testbench.
 ``make model`` runs the Murphi models and ``make model-seeds`` shows that each seeded error is found, and
@@ -225,6 +226,22 @@ not exist yet is marked planned.
      - * ``+test=predicate``, full retire queue with a configuration write, a clear and draws behind
          the waiting QUERY_END
        * ``+test=backpressure``, ``fe_ready`` low for long
+   * - R25
+     - medium
+     - The outboard strips of 4 um (4.1 and 4.2 um) left 3.1 um of rows beside the slices' 1 um halo
+       for the depth-result port registers, their input buffers and hold buffers; the top's first
+       global route stopped when detailed placement found no room there (DPL-0036).
+     - Outboard strips of 6 um (6.3 and 6.4 um); the die is 191.088 x 228.150 um.
+     - * ``make cluster-gds``, first full pass record
+   * - R26
+     - medium
+     - From a random start (gate-level simulation from random values and all ones), the reset pipe's
+       registers are 1 until the reset reaches them, and four RTL assertions qualified by the block's
+       reset judged random state; the bench also judged the outputs at a falling edge at time 0,
+       before any rising edge had sampled the reset.
+     - Each assertion also waits for a flag set by its block's first reset, which only assertions read;
+       the bench starts its cycle work at the first rising edge. The design is unchanged.
+     - * ``signoff run``, gatesim from three random starts and all ones
    * - F1
      - high
      - A draw culled speculatively on slot 0 is replayed while slot 1 is open, and slot 1 counts its

@@ -508,6 +508,18 @@ slice K. The outboard depth-result registers are fed by taps whose buffers stand
 slices of a column, since the top places no cells over a slice. The trunk uses a non-default rule of
 double width and spacing on M6 and M7.
 
+As built (``flow/cluster/cts.tcl``): a root BUFx12 at the clock port, the trunk to a BUFx12 at the die
+centre, which drives the two H nodes and the two gap taps; each H node drives the branch buffers of its
+two slices and a leaf tap for its half of the spine; each branch buffer drives its slice's clock pin and
+the tap of that slice's boundary registers. All are BUFx12 placed on free sites and held there. Only
+boundary registers that stand level with their slice join its branch; the placer put some of them
+beside another slice, and those join the spine's north or south tap. Only cells in the outboard strips
+join the gap taps. After the tree, sinks more than 25 um from their leaf driver get a buffer beside them,
+and the leaves are padded with BUFx2 chains up to the slice registers' arrival, the mean of the four slice
+pins plus the slice's own mean insertion; sinks that share a net with tree buffers get their own pads.
+The trunk and H nets carry no non-default rule: the routed top met the clock-slew and skew limits
+without one, and none was tried.
+
 Inside the slice, the SRAM clock pins are taken off the tree builder's macro tree and hung on the register
 tree at the depth that gives their budget, because the tree builder would otherwise clock them far ahead
 of the flops.

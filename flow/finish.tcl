@@ -3,7 +3,9 @@ source flow/stage_report.tcl
 
 set design $::env(FLOW_DESIGN)
 set build $::env(FLOW_BUILD)/$design
-read_db $build/9_route.odb
+# the routed database, or the one that an ECO stage wrote from it
+set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "9_route"}]
+read_db $build/$routed.odb
 
 # Plain fill only: decap cells placed after routing can break spacing to the wires. Each flavour has
 # its own implant, so each row gap takes fill of its neighbours' flavour.

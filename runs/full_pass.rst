@@ -124,3 +124,39 @@ Top: the tree on the wider strips
    1,044 hold violators before repair, 827 are port inputs with zero minimum delay at the mean
    arrival: the early derate on the launch side and the late derate on the capture side of about
    250 ps of tree give 25 ps, with 8 ps of uncertainty and the flop's hold, about 37 ps each.
+
+Top: first routed database and its first full sign-off run (run T3)
+--------------------------------------------------------------------
+
+::
+
+   Run: make cluster-gds from the tree (commit f592206), 8 threads; then signoff run
+   signoff/ocu_cluster.toml -j 8 (build/signoff/ocu_cluster).
+
+   Flow figures (final, extracted): setup +18.1 ps at SS, hold +2.0 ps at SS and -5.8 ps at FF
+   (TNS -21.6 ps); spine flops at 424.0 ps mean at SS (398.6 to 450.5 ps), slice clock pins at
+   181.0 to 181.2 ps; 33,332 cells, hold buffers 6.20% of cell area, SLVT 19.0% of cells. Detailed
+   routing went from 9,459 violations after the first pass to 0 in 6 iterations (about 25 min).
+
+   Sign-off: 10 passed; drc, lvs, routing, grid, macros, placement, antenna, corners and levels
+   failed only on pending rows that nothing failed under. Misses:
+   - rtl, equiv, structure, crossings, gatesim, power, ir: the netlist did not read:
+       final.v:33488: ERROR: Cannot add cell `\clk_h_slice0' because a signal with the same name
+       was already created
+     The tree script gave nets the names of the buffers that drive them. parasitics missed the same
+     nets (12 of 34,141 loaded nets unannotated).
+   - electrical: 14 pins over 0.32 ns at SS, worst u_predicate/u_retire/place2196/A 0.3895 ns;
+     at FF six scan-enable pins at 0.3224 ns.
+   - slack: hold -5.8 ps at FF, 7 endpoints, all scan-in pins (QN to SI across two branches).
+   - clocks: clock-pin slew 102.24 ps at TT (limit 60 ps) at u_reset_pipe/slice0_reset_n, 7 pins.
+     A leaf of slice 0's branch (BUFx12, 10 registers) reached from y = 56 to 142 um: the boundary
+     registers of slice 0 that the placer had put beside slice 1 still hung on slice 0's branch.
+
+   Fixes. Nets of the tree script are named clknet_*. A boundary register joins its slice's branch
+   only where it stands level with the slice; sinks more than 25 um from their leaf driver get a
+   BUFx4 beside them for each 20 um group; the tree builder's clusters are at most 20 um across;
+   pads that drive sinks are BUFx4 at the sinks' centre. Placement estimate after these: largest
+   clock-pin slew 47.8 ps (was 86.3 ps), spread 31.7 ps at SS and 20.7 ps at FF. A new ECO stage
+   (flow/eco.tcl, make cluster-eco) repairs slew and hold on the routed top's extracted parasitics
+   with the routed cells locked and routes the touched nets again; on this run's database it added
+   49 hold buffers and routed 98 nets.

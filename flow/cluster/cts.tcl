@@ -121,6 +121,15 @@ set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
 
+# a boundary register joins its slice's branch only where it stands level with the slice; the placer
+# put some of them far off (slice 0's retire-queue registers beside slice 1), and a branch tree that
+# reaches across the die gave 98 ps of slew at a leaf
+proc beside_slice {k y} {
+  global block dbu
+  set box [[$block findInst u_slice$k] getBBox]
+  return [expr {$y >= [$box yMin] / double($dbu) - 5.0 && $y <= [$box yMax] / double($dbu) + 5.0}]
+}
+
 # ---- sinks by branch
 set clock_net [[$block findBTerm clk] getNet]
 set groups [dict create]
@@ -142,7 +151,8 @@ foreach iterm [$clock_net getITerms] {
     set group gap_w
   } elseif {$x > $east_strip} {
     set group gap_e
-  } elseif {$x >= $west_edge && $x <= $east_edge && [dict exists $boundary [$inst getName]]} {
+  } elseif {$x >= $west_edge && $x <= $east_edge && [dict exists $boundary [$inst getName]] &&
+            [beside_slice [dict get $boundary [$inst getName]] $y]} {
     set group slice[dict get $boundary [$inst getName]]
   } else {
     set group [expr {$y >= $centre_y ? "north" : "south"}]
@@ -224,6 +234,7 @@ proc place_buffer {name master x y} {
   occupy $xx $yy [expr {$xx + $width}] [expr {$yy + $row_h}]
   return $inst
 }
+# nets are named clknet_*, never like a cell, or the written netlist has a wire and a cell of one name
 proc clock_net_create {name} {
   global block
   set net [odb::dbNet_create $block $name]
@@ -256,16 +267,16 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 [$root findITerm A] connect $clock_net
-set trunk [clock_net_create clk_h_trunk]
+set trunk [clock_net_create clknet_h_trunk]
 [$root findITerm Y] connect $trunk
 [$centre findITerm A] connect $trunk
-set legs [clock_net_create clk_h_legs]
+set legs [clock_net_create clknet_h_legs]
 [$centre findITerm Y] connect $legs
 foreach inst [list $north $south $gap_w $gap_e] {
   [$inst findITerm A] connect $legs
 }
 foreach {node side tap} [list $north n $tap_n $south s $tap_s] {
-  set net [clock_net_create clk_h_arms_$side]
+  set net [clock_net_create clknet_h_arms_$side]
   [$node findITerm Y] connect $net
   [$tap findITerm A] connect $net
   foreach k [expr {$side eq "n" ? {0 2} : {1 3}}] {
@@ -274,7 +285,7 @@ foreach {node side tap} [list $north n $tap_n $south s $tap_s] {
 }
 set tap_nets {}
 foreach k {0 1 2 3} {
-  set net [clock_net_create clk_h_slice$k]
+  set net [clock_net_create clknet_h_slice$k]
   [[dict get $branch $k] findITerm Y] connect $net
   [[$block findInst u_slice$k] findITerm clk] connect $net
   [[dict get $tap_k $k] findITerm A] connect $net
@@ -284,7 +295,7 @@ foreach k {0 1 2 3} {
 foreach {group tap} [list north $tap_n south $tap_s gap_w $gap_w gap_e $gap_e \
                        slice0 [dict get $tap_k 0] slice1 [dict get $tap_k 1] \
                        slice2 [dict get $tap_k 2] slice3 [dict get $tap_k 3]] {
-  set net [clock_net_create clk_tap_$group]
+  set net [clock_net_create clknet_tap_$group]
   [$tap findITerm Y] connect $net
   if {[dict exists $groups $group]} {
     foreach iterm [dict get $groups $group] {
@@ -303,7 +314,7 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} {
-      $net rename clk_gated_$gate_index
+      $net rename clknet_gated_$gate_index
       lappend gated_nets [$net getName]
       incr gate_index
     }
@@ -311,10 +322,67 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $tap_nets] tap nets and [llength $gated_nets] gated nets for the leaf trees"
 
-# leaf trees
+# Leaf trees. A tap's registers can lie far apart (slice 0's boundary registers of the retire queue
+# stand near slice 1), and with the default cluster diameter a routed leaf net of ten registers over
+# about 40 um reached 98 ps of slew against the 60 ps limit; clusters of at most 20 um, and repeaters
+# on long clock wires, keep the leaves short.
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -distance_between_buffers 20 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 12 \
+  -distance_between_buffers 20 -dont_use_dummy_load
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Sinks far from their leaf driver get a buffer of their own beside them, one for each group of
+# sinks within 20 um in y: the tree builder left leaves of a thin strip reaching 56 um.
+proc split_far_sinks {tap limit} {
+  global dbu
+  set added 0
+  foreach net [clock_nets $tap] {
+    lassign [clock_loads $net] buffers sinks
+    set driver [[get_pins -of_objects $net -filter "direction==output"] instance]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] dx dy
+    set far {}
+    foreach sink $sinks {
+      lassign [[sta::sta_to_db_inst [$sink instance]] getLocation] sx sy
+      if {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu) > $limit} {
+        lappend far [list [expr {$sy / double($dbu)}] [expr {$sx / double($dbu)}] $sink]
+      }
+    }
+    if {![llength $far]} continue
+    set far [lsort -real -index 0 $far]
+    set group {}
+    foreach entry [concat $far [list {1e9 0 {}}]] {
+      if {[llength $group] && [lindex $entry 0] - [lindex $group 0 0] > 20.0} {
+        set sx 0.0
+        set sy 0.0
+        set pins {}
+        foreach member $group {
+          set sy [expr {$sy + [lindex $member 0]}]
+          set sx [expr {$sx + [lindex $member 1]}]
+          lappend pins [lindex $member 2]
+        }
+        set n [llength $group]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+          -location [list [expr {$sx / $n}] [expr {$sy / $n}]] -buffer_name clkbuf_near -net_name clknet_near
+        incr added
+        set group {}
+      }
+      if {[lindex $entry 2] ne ""} {
+        lappend group $entry
+      }
+    }
+  }
+  return $added
+}
+set split 0
+foreach tap [list $tap_n $tap_s $gap_w $gap_e {*}[dict values $tap_k]] {
+  set cell [get_cells [$tap getName]]
+  if {[get_pins -quiet -of_objects [output_net $cell] -filter "direction==input"] eq ""} continue
+  incr split [split_far_sinks $cell 25.0]
+}
+puts "clock: $split buffers beside far sinks"
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -371,11 +439,19 @@ proc pad_sinks {tap target step} {
     }
     set count [expr {int(floor(($target - $sum / [llength $sinks]) / (1.2 * $step) + 0.5))}]
     if {$count <= 0} continue
-    set driver [[get_pins -of_objects $net -filter "direction==output"] instance]
-    set location [lmap v [[sta::sta_to_db_inst $driver] getLocation] {expr {$v / double($::dbu)}}]
-    # each insertion puts a new pad between the sinks and the pads before it
+    # at the sinks' centre; each insertion puts a new pad between the sinks and the pads before it,
+    # so the last one drives the sinks, and it is a BUFx4 for their load
+    set sx 0.0
+    set sy 0.0
+    foreach sink $sinks {
+      lassign [[sta::sta_to_db_inst [$sink instance]] getLocation] x y
+      set sx [expr {$sx + $x / double($::dbu)}]
+      set sy [expr {$sy + $y / double($::dbu)}]
+    }
+    set location [list [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $sinks -location $location \
+      set cell [expr {$i == $count - 1 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins $sinks -location $location \
         -buffer_name clkpad -net_name clknet_pad
     }
     incr padded $count

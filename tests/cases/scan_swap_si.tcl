@@ -22,4 +22,4 @@ $first_input connect $second_net
 $second_input connect $first_net
 puts "scan inputs of [$first getName] and [$second getName] swapped"
 
-write_verilog -remove_cells {TAPCELL*} $::env(SCAN_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(SCAN_NETLIST)

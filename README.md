@@ -15,36 +15,14 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 
 ## Status
 
-Both levels are placed at 1.0 GHz from the full RTL, with scan chains stitched; the bench passes at both
-levels, mutants run in CI, and the protocol models pass. The slice is also routed, with its GDS and
-hand-off views (`make slice-handoff`), and passes the sign-off command's timing and layout groups except
-static IR drop. The design is **not signed off**: the top has no clock tree or routing yet and no full
-`signoff run` has been made at either level, so the flat targets below are still open (see
-`signoff/pending`). Figures come from commit 689f5e8 unless a row says
-otherwise; placement figures rest on ideal clocks and the SRAMs' typical-only Liberty and are estimates.
+Both levels are routed to GDS at 1.0 GHz (`make slice-handoff`, `make cluster-gds`), and the sign-off
+command has been run in full on both. The slice is signed off on its own (**SIGNOFF PASS ocu_slice**,
+run of commit STATUS_SLICE_COMMIT). The top is **not signed off**: its misses are listed in
+`signoff/pending` and below. The RTL is frozen at commit FREEZE_COMMIT (see *Design plan*, RTL freeze).
+Figures come from the runs named in each row; those that rest on the SRAMs' typical-only Liberty or
+power are estimates.
 
-| target (the specification's) | measured | from |
-|---|---|---|
-| cull rate, conflict-free requests every cycle, at least 99% | 100% | bench `+test=workload` |
-| sample rate, four links every cycle, at least 99% | 99.7% | bench `+test=workload` |
-| request to verdict, at most 8 cycles | 7 | bench `+test=workload` |
-| cull rate with updates on every beat, at least 40% | 51.1% | bench `+test=workload` |
-| latency with updates on every beat, at most 32 cycles | 18 | bench `+test=workload` |
-| setup and hold met flat with extracted parasitics, SS and FF, every mode | open: the routed slice alone meets setup (+47.2 ps at SS) and hold (+9.5 ps at FF) in sign-off; the top is placed only (+4.5 ps at SS, estimate) | runs/slice_routing.rst, runs/stitched_placement.rst |
-| skew 100 ps across both levels, SRAM pins included | open: no clock tree at the top; inside the slice the flops spread 26.9 ps at SS and the SRAM pins sit 47 to 57 ps early | runs/slice_routing.rst |
-| insertion delay at most 595 ps | open: no clock tree at the top | |
-| hold buffers under 10% of cell area | 4.67% in the routed slice; top not built | runs/slice_routing.rst |
-| SLVT at most 35% of cells | 24.1% (routed slice), 23.5% (top, placed at 0ba3dca) | runs/slice_routing.rst, runs/trial_placement.rst |
-| static IR drop 3% per rail (0.75% slice, 2.25% top) | missed in the slice: 1.64% VDD, 1.48% VSS at the register file; top not run | runs/slice_routing.rst |
-| slice budgets met in all four placed contexts | open: the flat check exists (`make flat-timing`) and waits for routed databases | |
-| slice utilization 52% at the start, by the plan's measure | 52.0% at floorplan | `make check-floorplan` |
-
-Closed: the specification and review table, the protocol models (`make model`), the RTL of both levels,
-the bench with its reference model (all 12 runs pass; coverage 100% of lines and branches, measured
-outside CI), mutants at both levels in CI (survivors listed in runs/mutants.rst), scan stitching with
-its shift simulation, the floorplan and scan check, and both levels placed. Open: the clock trees,
-routing, GDS, the hand-off views from routed databases, the full sign-off runs and the project's flat
-timing, clock report and IR figures.
+TARGETS_TABLE
 
 ## Tools
 
@@ -56,16 +34,23 @@ with the ASAP7 platform of OpenROAD-flow-scripts.
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the function checks of both levels
-(`signoff run --only lock,design,bench,mutants`), the slice's flow through global placement with its
-checks, the floorplan and scan check, and `signoff run --early` on both levels.
+(`signoff run --only lock,design,bench,coverage,mutants`), the slice's flow through global placement
+with its checks, the floorplan and scan check (which routes the slice to its hand-off views, since the
+top is placed on them), and `signoff run --early` on both placed levels. It took 37 minutes on this
+machine.
 
 | command | what it does |
 |---|---|
-| `make slice-place`, `make cluster-place` | synthesis, floorplan, power grid, scan swap and placement of each level |
+| `make signoff` | both levels from the sources to GDS, `signoff run` in full on the slice and then on the top, and the project's own checks; fails if any of them fails |
+| `make slice-handoff` | the slice from synthesis to its routed database, GDS and hand-off views (LEF, one Liberty per corner) |
+| `make cluster-gds` | the top from synthesis through clock tree, routing, the ECO stage and GDS, on the slice's views |
 | `make ci` | what CI runs |
 | `make model`, `make model-seeds` | the Murphi protocol models, and the planted faults that must fail them |
-| `make scan-sim`, `make scan-sim-fault` | the scan shift simulation through all 20 chains, and a broken chain that must fail it |
+| `make scan-sim`, `make scan-sim-fault` | the scan shift simulation of the final netlists through all 20 chains, and a broken chain that must fail it |
 | `make check-floorplan`, `make check-floorplan-fault` | the floorplan and scan check, and a turned bank that must fail it |
-| `make flat-timing`, `make clock-report`, `make cell-shares`, `make reset-sim` | the project's own measurements, each with a `-fault` target; flat timing and the clock report need routed databases |
+| `make flat-timing`, `make clock-report`, `make cell-shares`, `make reset-sim` | the project's own measurements on the final databases, each with a `-fault` target that must fail |
+| `make images`, `make excerpts` | the GDS pictures and worst-path excerpts committed in `runs/` |
 
-Build output goes to `build/`, which may be a link to a cache folder.
+Each flow stage saves a database and reruns only when the content of its inputs changes
+(`flow/stage.sh`). Runs are pinned to `FLOW_THREADS` (default 6) threads. Build output goes to `build/`,
+which may be a link to a cache folder.
