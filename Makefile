@@ -303,7 +303,10 @@ cluster-route: cluster-global-route
 	  $(CLUSTER)/8_global_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/detail_route.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/detail_route.tcl)
 
-# slew and hold repair on the routed top's extracted parasitics, with incremental routing
+# Slew and hold repair on the routed top's extracted parasitics, with incremental routing. Not in the
+# chain to cluster-final: on the routed top its detailed route stopped with DRT-1231 (a scan input
+# without an access point, on a net that the ECO had not touched), and the routed top met setup and
+# hold without it (first full pass record).
 CLUSTER_ECO_HOLD_MARGIN ?= 4
 
 cluster-eco: cluster-route
@@ -311,10 +314,10 @@ cluster-eco: cluster-route
 	  $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.spef $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN),flow/eco.tcl)
 
-cluster-final: cluster-eco
+cluster-final: cluster-route
 	$(STAGE) $(CLUSTER)/final.odb $(CLUSTER)/final.log \
-	  $(CLUSTER)/9_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ROUTED=9_eco,flow/finish.tcl)
+	  $(CLUSTER)/9_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/finish.tcl)
 
 # the slice streams from its own GDS, whose SRAMs are empty cells
 cluster-gds: cluster-final slice-gds

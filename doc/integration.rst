@@ -30,23 +30,23 @@ Hand-off views
      - slice
      - outline, pins on M4 and M6 (west edge) and on the east edge, obstruction on M1 to M6, supply pins
        on the M6 straps
-     - built by ``make slice-views`` from the placed slice
+     - built by ``make slice-handoff`` from the routed slice
    * - Liberty, SS, TT and FF
      - slice
      - timing model of the slice, one file per corner, each written in its own session
-     - built by ``make slice-views`` from the placed slice, with estimated parasitics
+     - built by ``make slice-handoff`` from the routed slice, with its extracted parasitics
    * - LEF abstract and Liberty
      - top
      - the cluster as one block, signal pins to M7, supply points on M9
      - not built yet
    * - netlist
      - slice and top
-     - final Verilog of each level after routing and ECO
-     - not built yet
+     - final Verilog of each level after routing
+     - written by ``make measure-views`` from the final databases
    * - SPEF
      - slice and top
      - extracted parasitics, one set of ASAP7 extraction rules for every corner
-     - not built yet
+     - written by ``make slice-final`` and ``make cluster-final``
    * - SDC
      - slice and top
      - one file per level and mode (``func``, ``shift``), in ps and fF
@@ -54,11 +54,11 @@ Hand-off views
    * - GDS
      - slice and top
      - layout, with the SRAM macros streamed as empty cells
-     - not built yet
+     - built by ``make slice-gds`` and ``make cluster-gds``
    * - flat clock report
      - both
      - insertion at every slice flop, spine flop and SRAM clock pin, and the skew, at SS and FF
-     - not built yet
+     - built by ``make clock-report``
 
 The Liberty views are written from an SDC without a driving cell on the clock port, because the timing
 model would otherwise count that cell (about 25 ps) into every arc and make hold at the top look better
@@ -82,7 +82,11 @@ clock pins included, is at most 100 ps at every corner.
 Inside the cluster, the clock latency at each slice clock pin is 170 ps at SS, the four pins within
 10 ps, and about 102 ps at FF. The slice's own tree adds 250 ps to its flops and 200 ps to its SRAM clock
 pins at SS. The slice's Liberty carries its internal insertion in its arcs, so the top is timed from the
-slice pin. The measured latency at each slice pin is taken from the flat clock report.
+slice pin. The flat clock report of the routed cluster measures 169.5 to 172.5 ps at the slice pins at
+SS (103.8 to 106.8 ps at FF), the slice flops at about 409 ps mean, the spine flops at 423.2 ps mean,
+the SRAM clock pins from 350.1 ps, and the largest insertion at 439.5 ps (266.8 ps at FF). The skew
+across both levels is 89.4 ps at SS and 57.8 ps at FF; these rest on the SRAMs' typical-only Liberty and
+are estimates.
 
 Slice budgets
 -------------

@@ -160,3 +160,66 @@ Top: first routed database and its first full sign-off run (run T3)
    (flow/eco.tcl, make cluster-eco) repairs slew and hold on the routed top's extracted parasitics
    with the routed cells locked and routes the touched nets again; on this run's database it added
    49 hold buffers and routed 98 nets.
+
+Top: the second routed database (run T4) and the ECO stage
+----------------------------------------------------------
+
+::
+
+   Run: make cluster-gds from the tree (commit bd0bb60), 6 threads.
+
+   Tree step: 23 buffers beside far sinks, 801 pad buffers and 41 pads ahead of sinks; before
+   repair, spread 31.7 ps at SS and 20.7 ps at FF, largest clock-pin slew 47.8 ps; 2,928 hold buffers.
+   Global route: no overflow; setup +13.9 ps at SS after repair. Detailed route: 9,535 violations
+   after the first pass, 833, 507, 5, 0 (about 45 minutes with 6 threads).
+   Routed and extracted (flow's report): setup +11.7 ps at SS, hold +30.1 ps at SS and +9.9 ps at FF;
+   spine flops 423.2 ps mean at SS (403.5 to 439.5 ps); largest clock-pin slew 48.9 ps; hold buffers
+   6.71% of cell area.
+
+   Flat timing on this routed database (make flat-timing with MEASURE_CLUSTER_DB set to it, both
+   levels' netlists, each slice's SPEF by -path): setup +11.7 ps (SS) and +163.9 ps (FF), hold
+   +30.3 ps (SS) and +9.7 ps (FF) in func; hold +30.3 / +9.9 ps in shift. Flat clock report: skew
+   89.4 ps at SS (SRAM pin of u_slice3 at 350.1 ps to a spine flop at 439.5 ps) and 57.8 ps at FF,
+   largest insertion 439.5 ps; slice clock pins at 169.5 to 172.5 ps (SS) and 103.8 to 106.8 ps (FF).
+
+   ECO stage (make cluster-eco): repair_design found 43 slew violations with its 10% margin, resized
+   5 cells and inserted 21 buffers; no hold violation. Its detailed route reran every net (2,182
+   violations after the first pass, 995 after the second) and then stopped:
+     [ERROR DRT-1231] Pin u_predicate/u_retire/entry_slot\[154\]$_DFFE_PP_/SI does not have access point
+   on a net that the ECO had not touched. The stage is left out of the chain to cluster-final, and the
+   top's final database is the routed one. The sign-off command's notes on closing describe the cure
+   (destroy that net's wires too and route again); it was not tried in this pass.
+
+Top: full sign-off run on run T4, and the project's own checks
+--------------------------------------------------------------
+
+::
+
+   Run: signoff run signoff/ocu_cluster.toml -j 12 --record (build/signoff/ocu_cluster), on the final
+   database made from run T4's routed one; then make clock-report, flat-timing, cell-shares, scan-sim
+   and check-floorplan on the final databases of both levels.
+
+   Sign-off: 18 passed (lock, placement, grid, size, design, macros, corners, bench, coverage,
+   routing, lvs, exceptions, constrained, sdc, mutants, drc, levels, goals); gatesim, equiv, rtl,
+   structure, crossings, power, parasitics, slack, clocks and record failed only on pending rows that
+   nothing failed under. setup +10.2 ps, hold +9.9 ps, 180.8 mW at TT. Open:
+     fail slew/func/SS: 36 pins over; worst u_predicate/u_fe_out/place2457/A 0.3659 ns (at most 0.32)
+     fail drop/VDD: 3.5221 % (at most 2.25), 24.7 mV at u_slice2 (145.368, 172.317)
+     fail drop/VSS: 3.0893 % (at most 2.25), 21.6 mV at u_slice0 (45.576, 171.933)
+   The drop is taken with each slice at its own run's 41.9 mW and the top fed at its 30 pads a rail;
+   the plan estimated 2.1%. The worst points are at the northern slices' supply pins.
+
+   Own checks:
+     clock-report  CLOCK PASS SS and FF: skew 89.4 ps (SS) and 57.8 ps (FF), largest insertion 439.5 ps
+     cell-shares   SHARES PASS: hold buffers 4.90% (slice) and 6.71% (top), SLVT 24.51% and 18.65%
+     scan-sim      20 chains flushed on the final netlists, 20 passed
+     check-floorplan  passed; 10.008 um between the slices of each column
+     flat-timing   setup and hold met in both modes at SS and FF (func: +11.7 ps setup at SS, +9.7 ps
+                   hold at FF); 190 budget lines fail: minimum output delay outside the slice down to
+                   -20.9 ps (rc_count of every slice, cull_credit), maximum delay outside the slice on
+                   the scan ports in the func mode up to 675 ps against 600 ps, and the north slices'
+                   clock pins at 106.8 ps at FF against 99 to 105 ps.
+
+   Not run on this database: the ECO stage (stopped with DRT-1231 on run T4's routed database), and
+   the fault targets of the own checks (each was seen to fail on its bad input in an earlier session;
+   reset-sim-fault was run again this session and failed as it should).

@@ -111,6 +111,26 @@ is left free.
      - 
      - not routed
      - 
+   * - top, first routed (run T3)
+     - f592206
+     - ocu_cluster
+     - GDS, signoff run in full: netlist unreadable (name clash), slew, clock slew, hold -5.8 ps
+     - +18.1
+     - 0
+     - -5.8
+     - 0
+     - 0 (router); decks pass
+     - 4,702.2
+   * - top, second routed (run T4)
+     - bd0bb60
+     - ocu_cluster
+     - GDS, signoff run in full: misses in ir and electrical only
+     - +10.2
+     - 0
+     - +9.9
+     - 0
+     - 0 (router and decks)
+     - 4,739.1
 
 .. toctree::
 
