@@ -220,6 +220,12 @@ Top: full sign-off run on run T4, and the project's own checks
                    the scan ports in the func mode up to 675 ps against 600 ps, and the north slices'
                    clock pins at 106.8 ps at FF against 99 to 105 ps.
 
-   Not run on this database: the ECO stage (stopped with DRT-1231 on run T4's routed database), and
-   the fault targets of the own checks (each was seen to fail on its bad input in an earlier session;
-   reset-sim-fault was run again this session and failed as it should).
+   Each own check's fault target was run on these final databases and failed as it should:
+     scan-sim-fault: the broken chains were reported
+     cell-shares-fault: both shares were reported
+     clock-report-fault: the open clock pin was reported
+     flat-timing-fault: the loaded net was reported
+     reset-sim-fault: the unreset credit counters were reported
+   Not run on this database: the ECO stage (stopped with DRT-1231 on run T4's routed database). make
+   signoff was not run end to end from a clean checkout; each of its steps was run on its own as
+   listed above.
