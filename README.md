@@ -20,7 +20,8 @@ command has been run in full on both. The slice is signed off on its own (**SIGN
 signoff run on the slice built at commit 4dfae51). The top is **not signed off**: its misses are listed in
 `signoff/pending` and below. The RTL is frozen at commit a9961e2 (see *Design plan*, RTL freeze).
 Figures come from the runs named in each row; those that rest on the SRAMs' typical-only Liberty or
-power are estimates.
+power are estimates. `make signoff` has not been run end to end from a clean checkout; each of its steps
+was run on its own on the databases named below.
 
 The top's figures come from run T4 (flow of commit bd0bb60, final database from its routed one, see
 runs/full_pass.rst), measured by `signoff run` and by `make flat-timing`, `make clock-report` and
