@@ -7,11 +7,12 @@ set database $build/6_place.odb
 if {[info exists ::env(FLOW_VIEW_DB)]} {
   set database $::env(FLOW_VIEW_DB)
 }
-set views $build/views
+# libraries.tcl sets views to each hardened block's folder, so the output folder has a name of its own
+set view_folder $build/views
 if {[info exists ::env(FLOW_VIEW_DIR)]} {
-  set views $::env(FLOW_VIEW_DIR)
+  set view_folder $::env(FLOW_VIEW_DIR)
 }
-file mkdir $views
+file mkdir $view_folder
 
 # one corner a session, or every view gets the slow clock-to-output
 if {$view ne "lef"} {
@@ -21,7 +22,7 @@ source flow/libraries.tcl
 read_db $database
 
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_folder/$design.lef
   exit
 }
 
@@ -43,4 +44,4 @@ if {$routed} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $view_folder/${design}_$view.lib
