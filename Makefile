@@ -21,6 +21,7 @@ help:
 	@echo "own:   measure measure-faults flat-timing clock-report cell-shares reset-sim (each with -fault)"
 	@echo "ci:    ci ci-function ci-flow ci-early"
 	@echo "all:   signoff (both levels from the sources, the sign-off command in full, the own checks)"
+	@echo "views: handoff handoff-files handoff-manifest-fault (both levels' final views in build/handoff, HANDOFF_FLOW for another run)"
 	@echo "model: model model-seeds"
 
 # flow settings
@@ -341,13 +342,102 @@ excerpts:
 	scripts/path_excerpts.sh $(SIGNOFF_BUILD)/ocu_slice ocu_slice > runs/worst_paths_ocu_slice.txt
 	scripts/path_excerpts.sh $(SIGNOFF_BUILD)/ocu_cluster ocu_cluster > runs/worst_paths_ocu_cluster.txt
 
+# hand-off
+
+# Both levels' final databases and views, one folder per level, with a manifest. handoff-files runs no
+# flow stage, so HANDOFF_FLOW (a folder laid out like FLOW_BUILD) or the single HANDOFF_* files can
+# point it at another run.
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_FLOW ?= $(FLOW_BUILD)
+HANDOFF_SLICE_DB ?= $(HANDOFF_FLOW)/ocu_slice/final.odb
+HANDOFF_SLICE_GDS ?= $(HANDOFF_FLOW)/ocu_slice/final.gds
+HANDOFF_SLICE_VIEWS ?= $(HANDOFF_FLOW)/ocu_slice/views
+HANDOFF_CLUSTER_DB ?= $(HANDOFF_FLOW)/ocu_cluster/final.odb
+HANDOFF_CLUSTER_GDS ?= $(HANDOFF_FLOW)/ocu_cluster/final.gds
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# views.tcl reads the SPEF that the final stage wrote beside the database, so the hand-off takes that one too
+HANDOFF_SLICE_SPEF = $(basename $(HANDOFF_SLICE_DB)).spef
+HANDOFF_CLUSTER_SPEF = $(basename $(HANDOFF_CLUSTER_DB)).spef
+HANDOFF_SLICE_INPUTS = $(HANDOFF_SLICE_VIEWS)/ocu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/ocu_slice_$(corner).lib)
+
+level_files = $(addprefix $(1)/$(1),.odb .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_FILES := $(call level_files,ocu_slice) $(call level_files,ocu_cluster)
+
+HANDOFF_NOTES = \
+	--note "ocu_slice: from $(HANDOFF_SLICE_DB), $(HANDOFF_SLICE_GDS) and $(HANDOFF_SLICE_VIEWS)" \
+	--note "ocu_cluster: from $(HANDOFF_CLUSTER_DB) and $(HANDOFF_CLUSTER_GDS)" \
+	--note "spef: extracted once per level in the final stage (extract_parasitics with rcx_patterns.rules, the only extraction rules of the ASAP7 platform), so the SS, TT and FF files of a level are the same file" \
+	--note "lib: write_timing_model from the routed database and its SPEF, one corner a session, func SDC without the driving cell on the inputs" \
+	--note "v: written from the final database with the scan chains, without tap and filler cells" \
+	--note "gds: fakeram_256x64 and fakeregfile_64x64 are empty cells" \
+	--note "sdc: the port delays are set against the layout's mean clock arrival, which the SDC measures through the sign-off tools' sdc.tcl when it is read"
+
+# netlist of one level: database, name
+handoff_netlist = $(STAGE) $(HANDOFF_WORK)/$(2)/$(2).v $(HANDOFF_WORK)/$(2)/netlist.log $(1) flow/netlist.tcl -- \
+	$(call tcl_stage,$(2),FLOW_VIEW_DB=$(1) FLOW_NETLIST=$(HANDOFF_WORK)/$(2)/$(2).v,flow/netlist.tcl)
+
+# the top's views read the slice's from FLOW_BUILD/ocu_slice/views, a copy of HANDOFF_SLICE_VIEWS
+HANDOFF_CLUSTER_VIEW = FLOW_BUILD=$(HANDOFF_WORK) FLOW_BLOCKS=ocu_slice FLOW_SDC=$(CLUSTER_SDC) \
+	FLOW_VIEW_DB=$(HANDOFF_CLUSTER_DB) FLOW_VIEW_DIR=$(HANDOFF_WORK)/ocu_cluster
+
+# database, layout, netlist, parasitics and constraints of one level: name, database, GDS, SPEF
+handoff_copy = cp $(2) $(HANDOFF)/$(1)/$(1).odb && \
+	cp $(3) $(HANDOFF)/$(1)/$(1).gds && \
+	cp $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).v && \
+	for corner in $(HANDOFF_CORNERS); do cp $(4) $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done && \
+	for mode in $(HANDOFF_MODES); do cp constraints/$(1)_$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; done
+
+.PHONY: handoff handoff-files handoff-manifest-fault
+
+handoff: slice-handoff cluster-gds
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
+	rm -rf $(HANDOFF)/ocu_slice $(HANDOFF)/ocu_cluster $(HANDOFF)/manifest.txt
+	mkdir -p $(HANDOFF)/ocu_slice $(HANDOFF)/ocu_cluster $(HANDOFF_WORK)/ocu_slice/views
+	cp $(HANDOFF_SLICE_INPUTS) $(HANDOFF_WORK)/ocu_slice/views/
+	$(call handoff_netlist,$(HANDOFF_SLICE_DB),ocu_slice)
+	$(call handoff_netlist,$(HANDOFF_CLUSTER_DB),ocu_cluster)
+	$(STAGE) $(HANDOFF_WORK)/ocu_cluster/ocu_cluster.lef $(HANDOFF_WORK)/ocu_cluster/lef.log \
+	  $(HANDOFF_CLUSTER_DB) $(HANDOFF_SLICE_INPUTS) flow/libraries.tcl flow/views.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(HANDOFF_CLUSTER_VIEW) FLOW_VIEW=lef,flow/views.tcl)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(STAGE) $(HANDOFF_WORK)/ocu_cluster/ocu_cluster_$$corner.lib $(HANDOFF_WORK)/ocu_cluster/$$corner.log \
+	    $(HANDOFF_CLUSTER_DB) $(HANDOFF_CLUSTER_SPEF) $(HANDOFF_SLICE_INPUTS) $(CLUSTER_SDC) flow/libraries.tcl flow/views.tcl -- \
+	    $(call tcl_stage,ocu_cluster,$(HANDOFF_CLUSTER_VIEW) FLOW_VIEW=$$corner,flow/views.tcl) || exit 1; \
+	done
+	$(call handoff_copy,ocu_slice,$(HANDOFF_SLICE_DB),$(HANDOFF_SLICE_GDS),$(HANDOFF_SLICE_SPEF))
+	cp $(HANDOFF_SLICE_INPUTS) $(HANDOFF)/ocu_slice/
+	$(call handoff_copy,ocu_cluster,$(HANDOFF_CLUSTER_DB),$(HANDOFF_CLUSTER_GDS),$(HANDOFF_CLUSTER_SPEF))
+	cp $(HANDOFF_WORK)/ocu_cluster/ocu_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ocu_cluster/ocu_cluster_$(corner).lib) \
+	  $(HANDOFF)/ocu_cluster/
+	$(PYTHON_EXE) scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/manifest.txt $(HANDOFF_NOTES) $(HANDOFF_FILES)
+
+# a folder with one file empty and one missing must fail the manifest and leave none, not even an old one
+handoff-manifest-fault:
+	rm -rf $(HANDOFF)/fault
+	mkdir -p $(HANDOFF)/fault/ocu_slice
+	echo "module ocu_slice; endmodule" > $(HANDOFF)/fault/ocu_slice/ocu_slice.v
+	touch $(HANDOFF)/fault/ocu_slice/ocu_slice_SS.spef
+	echo "left from an earlier run" > $(HANDOFF)/fault/manifest.txt
+	! $(PYTHON_EXE) scripts/handoff_manifest.py --root $(HANDOFF)/fault --out $(HANDOFF)/fault/manifest.txt \
+	  ocu_slice/ocu_slice.v ocu_slice/ocu_slice_SS.spef ocu_slice/ocu_slice.gds 2> $(HANDOFF)/fault/manifest.log
+	grep 'MANIFEST FAIL: ocu_slice/ocu_slice_SS.spef is empty' $(HANDOFF)/fault/manifest.log
+	grep 'MANIFEST FAIL: ocu_slice/ocu_slice.gds is missing' $(HANDOFF)/fault/manifest.log
+	test ! -e $(HANDOFF)/fault/manifest.txt
+	@echo "handoff-manifest-fault: the empty and the missing file were reported"
+
 # continuous integration
 
 CI_BUILD := build/ci
 SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow check-floorplan check-floorplan-fault ci-early
+ci: ci-function ci-flow check-floorplan check-floorplan-fault handoff-manifest-fault ci-early
 
 ci-function:
 	signoff run signoff/ocu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice
