@@ -19,57 +19,87 @@ up to M7, and M8 and M9 carry power.
 Hand-off views
 --------------
 
+Both levels are delivered from their final databases by ``make handoff``, which first runs the flow to
+the top's GDS. Each level has a folder of its own under ``build/handoff``, and a manifest beside the two
+folders lists every file with its size and SHA-256, the commit it was built from and whether the working
+tree was clean. The target fails if any file is missing or empty. ``make handoff-files`` writes the same
+folders from final files that already exist, without running the flow. By default it takes the flow's
+files, and ``HANDOFF_FLOW`` can name another build folder laid out like ``build/flow``. Single inputs are
+named by ``HANDOFF_SLICE_DB``, ``HANDOFF_SLICE_GDS``, ``HANDOFF_SLICE_VIEWS``, ``HANDOFF_CLUSTER_DB`` and
+``HANDOFF_CLUSTER_GDS``. The SPEF of a level is always the one written beside its database.
+
+In the table, NAME is ``ocu_slice`` or ``ocu_cluster`` and CORNER is ``SS``, ``TT`` or ``FF``.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - level
      - content
-     - state
-   * - LEF abstract
-     - slice
-     - outline, pins on M4 and M6 (west edge) and on the east edge, obstruction on M1 to M6, supply pins
-       on the M6 straps
-     - built by ``make slice-handoff`` from the routed slice
-   * - Liberty, SS, TT and FF
-     - slice
-     - timing model of the slice, one file per corner, each written in its own session
-     - built by ``make slice-handoff`` from the routed slice, with its extracted parasitics
-   * - LEF abstract and Liberty
-     - top
-     - the cluster as one block, signal pins to M7, supply points on M9
-     - not built yet
-   * - netlist
-     - slice and top
-     - final Verilog of each level after routing
-     - written by ``make measure-views`` from the final databases
-   * - SPEF
-     - slice and top
-     - extracted parasitics, one set of ASAP7 extraction rules for every corner
-     - written by ``make slice-final`` and ``make cluster-final``
-   * - SDC
-     - slice and top
-     - one file per level and mode (``func``, ``shift``), in ps and fF
-     - in the repository
-   * - GDS
-     - slice and top
-     - layout, with the SRAM macros streamed as empty cells
-     - built by ``make slice-gds`` and ``make cluster-gds``
-   * - flat clock report
+     - made by
+   * - ``NAME.odb``
      - both
-     - insertion at every slice flop, spine flop and SRAM clock pin, and the skew, at SS and FF
-     - built by ``make clock-report``
+     - routed database with fill
+     - ``make slice-final``, ``make cluster-final``
+   * - ``NAME.gds``
+     - both
+     - layout, with the SRAM macros streamed as empty cells
+     - ``make slice-gds``, ``make cluster-gds``
+   * - ``ocu_slice.lef``
+     - slice
+     - abstract: outline, pins on M4 and M6 (west edge) and on the east edge, obstruction on M1 to M6,
+       supply pins on the M6 straps
+     - ``make slice-handoff``
+   * - ``ocu_cluster.lef``
+     - top
+     - abstract: outline, signal pins on M4 to M7 at the edges, obstruction over the outline on M1 to M9,
+       supply pins on the M9 straps
+     - ``make handoff``
+   * - ``ocu_slice_CORNER.lib``
+     - slice
+     - timing model at one corner
+     - ``make slice-handoff``
+   * - ``ocu_cluster_CORNER.lib``
+     - top
+     - timing model at one corner, with the slices timed by their own Liberty of that corner
+     - ``make handoff``
+   * - ``NAME.v``
+     - both
+     - netlist with the scan chains, without tap and filler cells
+     - ``make handoff``
+   * - ``NAME_CORNER.spef``
+     - both
+     - extracted parasitics
+     - ``make slice-final``, ``make cluster-final``
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - both
+     - constraints of each mode, in ps and fF
+     - in the repository
+   * - ``manifest.txt``
+     - both
+     - size and SHA-256 of every file, commit, state of the working tree, and the inputs used
+     - ``make handoff``
 
-The Liberty views are written from an SDC without a driving cell on the clock port, because the timing
-model would otherwise count that cell (about 25 ps) into every arc and make hold at the top look better
-than it is. Each corner is written in its own session, since with several corners loaded the fast view
-takes the slow clock-to-output. The slice's views from placement serve the top's early stages only. A top
-balanced to a placed slice's clock latency misses hold against the routed slice, so the top's tree and
-its final timing use the views of the routed slice.
+The Liberty views are written from the functional SDC without a driving cell on the inputs, because the
+timing model would otherwise count that cell (about 25 ps) into every arc and make hold at the top look
+better than it is. Each corner is written in its own session, since with several corners loaded the fast
+view takes the slow clock-to-output. The slice's views from placement serve the top's early stages only. A
+top balanced to a placed slice's clock latency misses hold against the routed slice, so the top's tree, its
+final timing and its own views use the views of the routed slice.
+
+The ASAP7 platform has one set of extraction rules, so each level is extracted once in its final stage,
+and the three SPEF files of a level are the same file under the name of each corner. The netlist leaves
+out the tap and filler cells because they have no timing model. The database and the GDS contain them.
+
+The SDC files are the constraints of the repository, and the slice's are its budgets. They set every port
+delay against the layout's mean clock arrival, which they measure when they are read through the
+sign-off command's ``sdc.tcl``. They must therefore be read in OpenROAD or OpenSTA where that file is
+present, with the level's netlist and parasitics loaded.
 
 The GDS holds no layout for the SRAMs. The chip's final merge must supply the macro layouts for
 ``fakeram_256x64`` and ``fakeregfile_64x64``, and every timing figure that rests on their typical-only
-Liberty is an estimate.
+Liberty is an estimate. The flat clock report of both levels is not part of the hand-off and is made by
+``make clock-report``.
 
 Clock
 -----

@@ -985,7 +985,7 @@ its inputs changes.
    * - views
      - GDS, LEF, netlist, SPEF, SDC, and one Liberty per corner, each written in its own session
      - ``make slice-gds`` and ``make slice-handoff`` (the slice's views, from its routed database, which
-       the top reads), ``make cluster-gds``
+       the top reads), ``make cluster-gds``, and ``make handoff`` (both levels' views in one place)
 
 The slice runs first, and its abstract feeds the top. The views are written from an SDC without a driving
 cell on the clock port, since the timing model would otherwise count that cell into every arc.

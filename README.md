@@ -67,14 +67,15 @@ with the ASAP7 platform of OpenROAD-flow-scripts.
 The test command is `bash .ci/run`, which runs `make ci`: the function checks of both levels
 (`signoff run --only lock,design,bench,coverage,mutants`), the slice's flow through global placement
 with its checks, the floorplan and scan check (which routes the slice to its hand-off views, since the
-top is placed on them), and `signoff run --early` on both placed levels. It took 37 minutes on this
-machine.
+top is placed on them), the hand-off manifest's fault case, and `signoff run --early` on both placed
+levels. It took 37 minutes on this machine.
 
 | command | what it does |
 |---|---|
 | `make signoff` | both levels from the sources to GDS, `signoff run` in full on the slice and then on the top, and the project's own checks; fails if any of them fails |
 | `make slice-handoff` | the slice from synthesis to its routed database, GDS and hand-off views (LEF, one Liberty per corner) |
 | `make cluster-gds` | the top from synthesis through clock tree, routing, the ECO stage and GDS, on the slice's views |
+| `make handoff` | both levels' database, GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode in `build/handoff`, with a manifest (`make handoff-files` alone builds them from existing final files) |
 | `make ci` | what CI runs |
 | `make model`, `make model-seeds` | the Murphi protocol models, and the planted faults that must fail them |
 | `make scan-sim`, `make scan-sim-fault` | the scan shift simulation of the final netlists through all 20 chains, and a broken chain that must fail it |
