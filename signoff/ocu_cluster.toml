@@ -34,6 +34,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
 
+# The count-carry test loads counter words into the register-file models, which the design's own
+# bench may not do because it also runs on the netlists. It is built from the same file with
+# COUNT_PRELOAD defined.
+[[extra_bench]]
+top = "ocu_tb"
+files = ["tb/ocu_tb.sv"]
+defines = ["COUNT_PRELOAD"]
+timescale = "1ns/1ps"
+plusargs = ["+test=count_carry +seed=11"]
+
 [[allow]]
 what = "unread_input"
 names = ["cmd_data[59]", "cmd_data[58]", "cmd_data[47]", "cmd_data[46]", "cmd_data[39]", "cmd_data[38]", "cmd_data[37]", "cmd_data[36]", "cmd_data[31]", "cmd_data[30]", "cmd_data[29]", "cmd_data[28]", "cmd_data[27]", "cmd_data[26]", "cmd_data[25]", "cmd_data[24]", "cmd_data[23]", "cmd_data[22]", "cmd_data[21]", "cmd_data[20]", "cmd_data[19]", "cmd_data[18]", "cmd_data[17]", "cmd_data[15]", "cmd_data[14]"]

@@ -2860,6 +2860,62 @@ module ocu_tb;
     drain();
   endtask
 
+`ifdef COUNT_PRELOAD
+  localparam int CARRY_SLOTS = 33;
+
+  // counter words for ocu_count_loader, applied at each count_load event
+  event count_load;
+  bit load_enable [4][64];
+  logic [39:0] load_value [4][64];
+
+  function automatic void preload_count(int k, int slot, logic [39:0] value);
+    load_enable[k][slot] = 1'b1;
+    load_value[k][slot] = value;
+    count[k][slot] = value;
+  endfunction
+
+  // Slot s starts just below 2^(8 + s) in every slice and counts across it, from the carry out of the
+  // popcount bits up to saturation. The first beat after a readout writes its popcount alone, so every
+  // slot gets a priming beat before its counter word is loaded.
+  task automatic test_count_carry();
+    directed_defaults();
+    wait_cycles(20);
+
+    // priming beats
+    for (int s = 0; s <= CARRY_SLOTS; s++) begin
+      cmd_queue.push_back(cmd_begin(s));
+      for (int k = 0; k < 4; k++)
+        push_samples(k, s, ones(1 + k), 1'b0);
+    end
+    wait_quiet(1000);
+    wait_cycles(20);
+
+    // counter words 1 to 128 below the power of two, the last slot at the maximum
+    for (int s = 0; s <= CARRY_SLOTS; s++)
+      for (int k = 0; k < 4; k++) begin
+        logic [40:0] below = 41'(1 + 21 * k + 64 * (s % 2));
+        preload_count(k, s, s < CARRY_SLOTS ? 40'((41'd1 << (8 + s)) - below) : COUNT_MAX);
+      end
+    -> count_load;
+    step();
+
+    // The first beat reads the loaded word. Odd slots cross on the second beat, which takes the count
+    // from the add, write or forward path at beat distances 1, 2 and 3.
+    for (int s = 0; s <= CARRY_SLOTS; s++)
+      cmd_queue.push_back(cmd_end(s, 800 + s));
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s <= CARRY_SLOTS; s++) begin
+        push_samples(k, s, ones(64), 1'b0);
+        for (int gap = 0; gap < s % 3; gap++)
+          dr_queue[k].push_back(beat_base());
+        push_samples(k, s, ones(64), 1'b0);
+        push_samples(k, s, random_mask(), 1'b1);
+      end
+    wait_settled(3000);
+    drain();
+  endtask
+`endif
+
   // vectors written by the reference model
   logic [127:0] vectors [65536];
   bit vector_mode;
@@ -3066,6 +3122,9 @@ module ocu_tb;
       "predicate": test_predicate();
       "backpressure": test_backpressure();
       "vectors": test_vectors(vector_file);
+`ifdef COUNT_PRELOAD
+      "count_carry": test_count_carry();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     print_summary();
@@ -3077,3 +3136,26 @@ module ocu_tb;
   end
 
 endmodule
+
+`ifdef COUNT_PRELOAD
+// Writes the bench's counter words into every instance of the register-file model. The extra bench
+// that defines COUNT_PRELOAD binds it there, because the sign-off bench also runs on netlists and the
+// mutant runs flatten the design into escaped names. The slice number is read from the instance path.
+module ocu_count_loader;
+  int slice = -1;
+
+  initial begin
+    string path = $sformatf("%m");
+    for (int i = 0; i + 8 <= path.len(); i++)
+      if (path.substr(i, i + 6) == "u_slice")
+        slice = int'(path[i + 7]) - int'("0");
+  end
+
+  always @(ocu_tb.count_load)
+    for (int slot = 0; slot < 64; slot++)
+      if (slice >= 0 && ocu_tb.load_enable[slice][slot])
+        fakeregfile_64x64.mem[slot] = {24'd0, ocu_tb.load_value[slice][slot]};
+endmodule
+
+bind fakeregfile_64x64 ocu_count_loader u_count_loader();
+`endif
