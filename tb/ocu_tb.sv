@@ -2858,6 +2858,57 @@ module ocu_tb;
     hold_max = 300;
     wait_cycles(600);
     drain();
+    slice_backpressure();
+  endtask
+
+  // a 16 x 8 request at an odd local column needs a second bank cycle in every slice
+  function automatic void push_second_cycle_request(bit greater);
+    int z = greater ? 16'h0F00 + urand(16'h1200) : 16'h3F00 + urand(16'h1200);
+    push_request(4 + 8 * urand(8), urand(25), 15, 7, z);
+  endfunction
+
+  // The slices hold requests in their FIFOs when a request needs a second bank cycle and when a nearly
+  // full update buffer takes every other cycle for a drain. The credits keep one request in flight, so
+  // seven of the eight entries fill.
+  task automatic slice_backpressure();
+    directed_defaults();
+
+    // summaries of the request area
+    for (int ly = 0; ly < 8; ly++)
+      for (int lx = 0; lx < 20; lx++)
+        for (int k = 0; k < 4; k++)
+          push_update(k, ly * 64 + lx, 16'h1000 + urand(16'h1000), 16'h4000 + urand(16'h1000));
+    wait_quiet(2000);
+    wait_cycles(UPDATE_WINDOW);
+
+    // requests every cycle, updates outside the request area on every beat
+    for (int i = 0; i < 400; i++) begin
+      if (i == 200)
+        cmd_queue.push_back(cmd_config(0, 32'h3));
+      while (cc_queue.size() < 2)
+        push_second_cycle_request(i >= 200);
+      for (int k = 0; k < 4; k++)
+        if (dr_queue[k].size() < 2)
+          push_update(k, (16 + urand(16)) * 64 + urand(64), urand(16'h4000), 16'h4000 + urand(16'hC000));
+      step();
+    end
+    cmd_queue.push_back(cmd_config(0, 32'h1));
+    for (int i = 0; i < 100; i++) begin
+      while (cc_queue.size() < 2)
+        push_second_cycle_request(1'b0);
+      step();
+    end
+
+    // four clears in consecutive cycles while the FIFOs hold requests of the epoch before them
+    for (int i = 0; i < 4; i++)
+      cmd_queue.push_back(cmd_clear());
+    for (int i = 0; i < 60; i++) begin
+      while (cc_queue.size() < 2)
+        push_second_cycle_request(1'b0);
+      step();
+    end
+    wait_quiet(1000);
+    drain();
   endtask
 
 `ifdef COUNT_PRELOAD
