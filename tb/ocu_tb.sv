@@ -2027,6 +2027,11 @@ module ocu_tb;
     wait_quiet(2000);
   endtask
 
+  // tile of lane j in block v of local rows 20 and 21
+  function automatic int lane_tile(int v, int j);
+    return (20 + j / 4) * 64 + 4 * v + j % 4;
+  endfunction
+
   task automatic test_meet();
     int old_epoch;
     int tile;
@@ -2171,6 +2176,30 @@ module ocu_tb;
         step();
       end
     wait_quiet(2000);
+
+    // A buffered update serves only the lane of its own tile, whichever entry it takes. In block v the
+    // tile of lane v is visible, and six updates rewrite the other tiles' occluding summaries in a
+    // rotated order, so each lane's tile lands in each of the first six entries. Requests keep every
+    // bank busy, so nothing drains while they test the block.
+    for (int v = 0; v < 8; v++)
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < 8; j++)
+          push_update(k, lane_tile(v, j), j == v ? 16'h0000 : 16'h2000, j == v ? 16'hFFFF : 16'h3000);
+    wait_quiet(2000);
+    wait_cycles(UPDATE_WINDOW);
+    for (int v = 0; v < 8; v++)
+      for (int r = 0; r < 7; r++) begin
+        for (int i = 0; i < 40; i++) begin
+          while (cc_queue.size() < 2)
+            push_request(16 * v, 80, 15, 7, 16'h8000);
+          if (i < 6)
+            for (int k = 0; k < 4; k++)
+              push_update(k, lane_tile(v, (v + 1 + (r + i) % 7) % 8), 16'h2000, 16'h3000);
+          step();
+        end
+        wait_quiet(500);
+        wait_cycles(40);
+      end
 
     // back-to-back beats of one slot, on every link
     cmd_queue.push_back(cmd_begin(12));
