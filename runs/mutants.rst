@@ -2,24 +2,106 @@ Mutants and their survivors
 ===========================
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic at each
-level. The runs below are from a clean clone of commit 689f5e8 (``bash .ci/run``), both levels passing
-their bars.
+level. The draw follows the text of the RTL, which has not changed since the first run, so every run
+below judged the same mutants. The first run is from a clean clone of commit 689f5e8 (``bash .ci/run``).
+The runs of commits cad911d and eff959a were made with ``signoff run --only mutants -j 2`` on each
+level, the second together with lock, design, bench and coverage, which all passed.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - all modules
-     - control logic
+     - draw
+     - 689f5e8 and cad911d
+     - eff959a
    * - ocu_slice
-     - passed (survivors 3 and 8)
-     - passed (survivor 100)
+     - all modules
+     - 28 of 30 (survivors 3 and 8)
+     - 28 of 30 (survivors 3 and 8)
+   * - ocu_slice
+     - control logic
+     - 19 of 20 (survivor 100)
+     - 19 of 20 (survivor 100)
    * - ocu_cluster
-     - passed (survivors 7, 24 and 29)
-     - passed (survivor 94)
+     - all modules
+     - 27 of 30 (survivors 7, 24 and 29)
+     - 29 of 30 (survivor 7), 28 of 30 by the design's own bench
+   * - ocu_cluster
+     - control logic
+     - 19 of 20 (survivor 94)
+     - 19 of 20 (survivor 94)
 
-The survivors are weaknesses of the bench, listed here with what was found about each. None was removed
-by changing the design.
+Both levels passed their bars (85% and 70%) in every run, also without the extra bench, which does not
+count at a release. Coverage stayed at 100% of lines and branches at both levels. The mutant check took
+433 s on the slice and 573 s on the top at eff959a, against 112 s and 351 s at cad911d, on a machine
+shared with other runs (load average about 12 on 15 cores). None of the survivors was removed by
+changing the design. The top's report at eff959a gives::
+
+    24,all,caught,"test=meet,seed=6","rtl/ocu_summary_update.sv:129: bit 2 of a constant inverted in
+        'entry_lane[e] == 3'(l)', in the logic of u_slice3.u_summary_update.g_lookup[6].found ..."
+    29,all,caught,"ocu_tb.test=count_carry,seed=11","rtl/ocu_sample_count.sv:205:
+        u_slice3.u_sample_count.upper_ones[229] stuck at 0 ..."
+    note: all: 93.3% by the design's own bench alone, which is what binds at a release
+
+Tests added
+-----------
+
+Cluster survivor 29 holds a carry term of the 40-bit count's increment at 0, in the prefix AND of the
+two top bits that detects the saturated count. It shows only in counts near 2^40, and a beat adds at
+most 64, so no run of the bench could reach it through the depth-result links. The ``count_carry`` run
+loads the counter words of 34 slots in every slice just below each power of two from 2^8 to 2^40 and
+at the maximum, and counts them across the carry and into saturation (*Interface and behaviour*,
+section Sample counting). The first beat reads the loaded word and the following beats take the
+bypass at distances 1, 2 and 3. The bench may not reach inside the design, so the run is an extra bench
+of each level, with a loader bound to the register-file model. The mutant runs flatten the design into
+escaped names, and the bound loader finds the model by module name in both forms.
+
+Cluster survivor 24 inverts bit 2 of the lane constant in the lookup of lane 6 of slice 3 for entry 2
+of the update buffer. That lane then misses its own update in entry 2, which the free order of updates
+and requests permits, but it also takes the bound of a lane 2 tile buffered in entry 2 at the same word.
+A visible tile can therefore cull with another tile's bound, which is a wrong verdict. The earlier case
+for pending updates did not put a lane 2 update into entry 2 of slice 3 while lane 6 tested a visible
+tile. The ``meet`` run now fills the first six entries of an empty buffer in a rotated order while
+aligned requests keep every bank busy, so every lane's tile is looked up from each of those entries
+while the tile of one lane is visible.
+
+Cluster survivor 7 holds the eighth entry of the request FIFO of slice 1 at its old value instead of
+loading an arriving request. The ``backpressure`` run now holds requests that need a second bank cycle
+in every slice while update drains take every other cycle, and every slice holds seven requests (a
+probe copy of ``ocu_cull_in`` printed the deepest fill). The probe showed that the random runs already
+reached seven in some slices, and the new phase brings all four there. The eighth entry is never loaded,
+in this or in any other run. A credit returned by a completed request reaches the slice again as a request only
+five cycles later, after the slice's credit register, the spine's landing flop, the counter, the
+request register and the slice's port register. A drain stall never lasts two cycles, so the slice
+completes a request at least every four cycles, even one with a second bank cycle, and at least one of
+the eight credits is therefore always on its way back. The FIFO and the slice's port register never
+hold eight requests together, and the eighth entry is loaded only when a request arrives at a FIFO
+that holds seven.
+
+Each new case was seen to fail on a patched copy of the RTL in the build folder, run through a
+sign-off configuration of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - patched copy
+     - first failure
+   * - ``count_carry``
+     - prefix term of the two top bits held at 0
+     - slot 32: sum 446, expected 4,398,046,511,100
+   * - ``count_carry``
+     - level-5 prefix term at column 24 held at 0
+     - slot 24: sum 489, expected 17,179,869,673
+   * - ``backpressure``
+     - bit 12 of z inverted in the seventh FIFO entry
+     - cycle 4,018, in the FIFO phase, with no failure earlier in the run
+   * - ``meet``
+     - survivor 24 rebuilt in slice 3 alone
+     - cycle 12,300, in block 6 of the new case
+
+Survivors
+---------
 
 .. list-table::
    :header-rows: 1
@@ -29,24 +111,36 @@ by changing the design.
      - finding
    * - slice 3
      - ``u_cull_in.pass_epoch_ok`` stuck at 1
-     - The lanes test the stamped epoch a second time, so a request of the wrong epoch still tests
-       visible. Only a test that separates the two checks in time could catch it; none exists yet.
+     - The two epoch checks differ only when the slice's epoch changes at the edge between a pass and
+       the lanes' capture, to the stamped epoch of a request that was issued under another. The slice's
+       epoch follows the stamping epoch by two cycles, and a request is issued at least two cycles after
+       its acceptance, so the stamp can differ at issue only through a clear accepted after the request,
+       and can match again one cycle later only after four clears. The sweep of one of those clears then
+       still runs, since a request leaves its FIFO within about 30 cycles of its acceptance and a sweep
+       takes 256, so the pass is marked for the sweep, and the change at
+       the capture restarts the sweep at word 0. No word counts as swept, every lane reports visible,
+       and the outputs are those without the mutant. The specification also allows either the old or the
+       neutral summaries to a request accepted before a clear. The four clears in consecutive cycles of
+       the ``backpressure`` run did not catch it either.
    * - slice 8
      - the epoch register of ``u_slice_init`` loses its reset
-     - The register follows ``cfg_epoch`` in every cycle, so a stale value after reset only restarts the sweep
-       that the reset started. Not caught.
+     - The register loads ``cfg_epoch`` in every cycle, and the port register of ``cfg_epoch`` is reset,
+       so the epoch is 0 after the second edge of the reset. A reset lasts at least four cycles, and
+       every register that reads the epoch is held in reset meanwhile. No test can separate it.
    * - slice 100
      - bit 4 of the sweep's word counter inverted
-     - The sweep order is free in the specification, so the changed order gives the same outputs.
+     - The sweep visits the words of each block of 32 in another order and still writes every word. Its
+       order is free, and a lane that counts a word as swept too early or too late changes nothing that
+       is specified: during the sweep every update of the new epoch is less than 300 cycles old, so a
+       tile may test visible, and a buffered update that serves a lane early carries the new epoch's
+       bound.
    * - cluster 7
-     - one bit of a slice request FIFO entry inverted
-     - Not reached in the runs; no test caught it in further seeds.
-   * - cluster 24
-     - a lane's buffered-update lookup compares with the wrong lane
-     - A lane then misses a pending update, which the free order of updates and requests permits.
-   * - cluster 29
-     - a carry term of the 40-bit count's increment stuck at 0
-     - Shows only for counts near 2^30 and above, which no short run reaches.
+     - the eighth entry of the request FIFO of slice 1 never loaded
+     - The credit loop never lets the FIFO hold eight requests (see above), so the entry is never used.
    * - cluster 94
      - the update buffer's drain pointer advances on every cycle
      - Changes only the order of drains, which has no specified bound.
+
+Not checked: the slice 3 and cluster 7 arguments rest on a reading of the RTL's credit loop, stall rule
+and sweep, and no proof of them was run. ``signoff run --only bench`` runs the design's own bench alone,
+so the ``count_carry`` run was seen to pass only in the coverage and mutant checks.
