@@ -2027,6 +2027,11 @@ module ocu_tb;
     wait_quiet(2000);
   endtask
 
+  // tile of lane j in block v of local rows 20 and 21
+  function automatic int lane_tile(int v, int j);
+    return (20 + j / 4) * 64 + 4 * v + j % 4;
+  endfunction
+
   task automatic test_meet();
     int old_epoch;
     int tile;
@@ -2171,6 +2176,30 @@ module ocu_tb;
         step();
       end
     wait_quiet(2000);
+
+    // A buffered update serves only the lane of its own tile, whichever entry it takes. In block v the
+    // tile of lane v is visible, and six updates rewrite the other tiles' occluding summaries in a
+    // rotated order, so each lane's tile lands in each of the first six entries. Requests keep every
+    // bank busy, so nothing drains while they test the block.
+    for (int v = 0; v < 8; v++)
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < 8; j++)
+          push_update(k, lane_tile(v, j), j == v ? 16'h0000 : 16'h2000, j == v ? 16'hFFFF : 16'h3000);
+    wait_quiet(2000);
+    wait_cycles(UPDATE_WINDOW);
+    for (int v = 0; v < 8; v++)
+      for (int r = 0; r < 7; r++) begin
+        for (int i = 0; i < 40; i++) begin
+          while (cc_queue.size() < 2)
+            push_request(16 * v, 80, 15, 7, 16'h8000);
+          if (i < 6)
+            for (int k = 0; k < 4; k++)
+              push_update(k, lane_tile(v, (v + 1 + (r + i) % 7) % 8), 16'h2000, 16'h3000);
+          step();
+        end
+        wait_quiet(500);
+        wait_cycles(40);
+      end
 
     // back-to-back beats of one slot, on every link
     cmd_queue.push_back(cmd_begin(12));
@@ -2858,7 +2887,114 @@ module ocu_tb;
     hold_max = 300;
     wait_cycles(600);
     drain();
+    slice_backpressure();
   endtask
+
+  // a 16 x 8 request at an odd local column needs a second bank cycle in every slice
+  function automatic void push_second_cycle_request(bit greater);
+    int z = greater ? 16'h0F00 + urand(16'h1200) : 16'h3F00 + urand(16'h1200);
+    push_request(4 + 8 * urand(8), urand(25), 15, 7, z);
+  endfunction
+
+  // The slices hold requests in their FIFOs when a request needs a second bank cycle and when a nearly
+  // full update buffer takes every other cycle for a drain. The credits keep one request in flight, so
+  // seven of the eight entries fill.
+  task automatic slice_backpressure();
+    directed_defaults();
+
+    // summaries of the request area
+    for (int ly = 0; ly < 8; ly++)
+      for (int lx = 0; lx < 20; lx++)
+        for (int k = 0; k < 4; k++)
+          push_update(k, ly * 64 + lx, 16'h1000 + urand(16'h1000), 16'h4000 + urand(16'h1000));
+    wait_quiet(2000);
+    wait_cycles(UPDATE_WINDOW);
+
+    // requests every cycle, updates outside the request area on every beat
+    for (int i = 0; i < 400; i++) begin
+      if (i == 200)
+        cmd_queue.push_back(cmd_config(0, 32'h3));
+      while (cc_queue.size() < 2)
+        push_second_cycle_request(i >= 200);
+      for (int k = 0; k < 4; k++)
+        if (dr_queue[k].size() < 2)
+          push_update(k, (16 + urand(16)) * 64 + urand(64), urand(16'h4000), 16'h4000 + urand(16'hC000));
+      step();
+    end
+    cmd_queue.push_back(cmd_config(0, 32'h1));
+    for (int i = 0; i < 100; i++) begin
+      while (cc_queue.size() < 2)
+        push_second_cycle_request(1'b0);
+      step();
+    end
+
+    // four clears in consecutive cycles while the FIFOs hold requests of the epoch before them
+    for (int i = 0; i < 4; i++)
+      cmd_queue.push_back(cmd_clear());
+    for (int i = 0; i < 60; i++) begin
+      while (cc_queue.size() < 2)
+        push_second_cycle_request(1'b0);
+      step();
+    end
+    wait_quiet(1000);
+    drain();
+  endtask
+
+`ifdef COUNT_PRELOAD
+  localparam int CARRY_SLOTS = 33;
+
+  // counter words for ocu_count_loader, applied at each count_load event
+  event count_load;
+  bit load_enable [4][64];
+  logic [39:0] load_value [4][64];
+
+  function automatic void preload_count(int k, int slot, logic [39:0] value);
+    load_enable[k][slot] = 1'b1;
+    load_value[k][slot] = value;
+    count[k][slot] = value;
+  endfunction
+
+  // Slot s starts just below 2^(8 + s) in every slice and counts across it, from the carry out of the
+  // popcount bits up to saturation. The first beat after a readout writes its popcount alone, so every
+  // slot gets a priming beat before its counter word is loaded.
+  task automatic test_count_carry();
+    directed_defaults();
+    wait_cycles(20);
+
+    // priming beats
+    for (int s = 0; s <= CARRY_SLOTS; s++) begin
+      cmd_queue.push_back(cmd_begin(s));
+      for (int k = 0; k < 4; k++)
+        push_samples(k, s, ones(1 + k), 1'b0);
+    end
+    wait_quiet(1000);
+    wait_cycles(20);
+
+    // counter words 1 to 128 below the power of two, the last slot at the maximum
+    for (int s = 0; s <= CARRY_SLOTS; s++)
+      for (int k = 0; k < 4; k++) begin
+        logic [40:0] below = 41'(1 + 21 * k + 64 * (s % 2));
+        preload_count(k, s, s < CARRY_SLOTS ? 40'((41'd1 << (8 + s)) - below) : COUNT_MAX);
+      end
+    -> count_load;
+    step();
+
+    // The first beat reads the loaded word. Odd slots cross on the second beat, which takes the count
+    // from the add, write or forward path at beat distances 1, 2 and 3.
+    for (int s = 0; s <= CARRY_SLOTS; s++)
+      cmd_queue.push_back(cmd_end(s, 800 + s));
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s <= CARRY_SLOTS; s++) begin
+        push_samples(k, s, ones(64), 1'b0);
+        for (int gap = 0; gap < s % 3; gap++)
+          dr_queue[k].push_back(beat_base());
+        push_samples(k, s, ones(64), 1'b0);
+        push_samples(k, s, random_mask(), 1'b1);
+      end
+    wait_settled(3000);
+    drain();
+  endtask
+`endif
 
   // vectors written by the reference model
   logic [127:0] vectors [65536];
@@ -3066,6 +3202,9 @@ module ocu_tb;
       "predicate": test_predicate();
       "backpressure": test_backpressure();
       "vectors": test_vectors(vector_file);
+`ifdef COUNT_PRELOAD
+      "count_carry": test_count_carry();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     print_summary();
@@ -3077,3 +3216,26 @@ module ocu_tb;
   end
 
 endmodule
+
+`ifdef COUNT_PRELOAD
+// Writes the bench's counter words into every instance of the register-file model. The extra bench
+// that defines COUNT_PRELOAD binds it there, because the sign-off bench also runs on netlists and the
+// mutant runs flatten the design into escaped names. The slice number is read from the instance path.
+module ocu_count_loader;
+  int slice = -1;
+
+  initial begin
+    string path = $sformatf("%m");
+    for (int i = 0; i + 8 <= path.len(); i++)
+      if (path.substr(i, i + 6) == "u_slice")
+        slice = int'(path[i + 7]) - int'("0");
+  end
+
+  always @(ocu_tb.count_load)
+    for (int slot = 0; slot < 64; slot++)
+      if (slice >= 0 && ocu_tb.load_enable[slice][slot])
+        fakeregfile_64x64.mem[slot] = {24'd0, ocu_tb.load_value[slice][slot]};
+endmodule
+
+bind fakeregfile_64x64 ocu_count_loader u_count_loader();
+`endif
