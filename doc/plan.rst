@@ -680,7 +680,10 @@ also the mean arrival of the registers at the far end.
      - 0
      - 4,500
 
-The minimum delays in the ``shift`` mode are those of the ``func`` mode.
+The minimum delays in the ``shift`` mode are those of the ``func`` mode. The scan ports carry 600 ps in
+the ``func`` SDC only so that every port is constrained. With ``scan_en`` held low their paths are idle
+in that mode, so flat timing holds their maximum delay to the ``shift`` budget alone and their minimum
+delay to the ``func`` one.
 
 The slice's SDC and its sign-off configuration carry these figures, -20 ps included.
 
