@@ -437,7 +437,8 @@ flat-timing: measure-views
 	grep -v '^  budget' $(MEASURE)/flat_timing.txt; \
 	exit $$status
 
-# slice 0's cull_valid net loaded twentyfold must fail setup and the slice's input budget
+# slice 0's cull_valid net loaded twentyfold must fail setup, the slice's input budget, the cull_
+# crossing of slice 0 and the cull pipeline's step from E0 to E1
 flat-timing-fault: measure-views
 	mkdir -p $(MEASURE)/fault
 	$(PYTHON_EXE) tests/cases/spef_heavy_net.py $(MEASURE_CLUSTER_SPEF) $(MEASURE)/fault/ocu_cluster_heavy.spef u_slice0:cull_valid 20
@@ -445,6 +446,8 @@ flat-timing-fault: measure-views
 	  $(MEASURE_STA) scripts/flat_timing.tcl > $(MEASURE)/fault/flat_func_SS.log 2>&1
 	grep 'FLAT FAIL func SS: setup slack' $(MEASURE)/fault/flat_func_SS.txt
 	grep 'FLAT FAIL func SS: u_slice0 cull_valid: in max delay outside the slice' $(MEASURE)/fault/flat_func_SS.txt
+	grep 'FLAT FAIL func SS: crossing u_slice0 cull spine to slice: setup slack' $(MEASURE)/fault/flat_func_SS.txt
+	grep 'FLAT FAIL func SS: path cull E0 to E1: setup slack' $(MEASURE)/fault/flat_func_SS.txt
 	@echo "flat-timing-fault: the loaded net was reported"
 
 # insertion at every slice clock pin, SRAM clock pin and flop of both levels, at SS and FF

@@ -917,8 +917,10 @@ The project's own scripts cover what the sign-off command does not measure.
      - ``make check-floorplan``, shown to fail by ``make check-floorplan-fault``
    * - four-state simulation (Icarus) in which no control output is unknown after reset
      - ``make reset-sim``, shown to fail by ``make reset-sim-fault``
-   * - flat timing across both levels at SS and FF, in both modes, with each slice instance's parasitics,
-       and the slice budgets in each of the four placed contexts
+   * - flat timing across both levels at SS and FF, in both modes, with each slice instance's parasitics:
+       the slice budgets in each of the four placed contexts, setup and hold of every crossing class
+       between spine and slice with its hold buffers, the coarse-cull port against its reference register,
+       the SRAMs against their flops, and the steps of the cull and counter pipelines
      - ``make flat-timing``, shown to fail by ``make flat-timing-fault``
    * - flat clock report, with insertion at every slice clock pin, slice flop and SRAM clock pin, and the
        skew across both levels

@@ -352,6 +352,9 @@ if {$trees_built} {
   }
 }
 
+# crossings, coarse-cull port, SRAMs and pipeline steps
+source scripts/flat_paths.tcl
+
 set result [open $out w]
 puts $result "flat timing, mode $mode, corner $corner"
 foreach line $lines {
