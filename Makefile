@@ -404,15 +404,16 @@ flat_inputs = MEASURE_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) MEASURE_CLUSTER_NET
 flat_session = env $(flat_inputs) MEASURE_MODE=$(1) MEASURE_CORNER=$(2) MEASURE_SDC=constraints/ocu_cluster_$(1).sdc \
 	MEASURE_SLICE_SDC=constraints/ocu_slice_$(1).sdc MEASURE_OUT=$(3)
 
-clock_session = env $(flat_inputs) MEASURE_CORNER=$(1) MEASURE_SDC=constraints/ocu_cluster_func.sdc MEASURE_OUT=$(2)
+clock_session = env $(flat_inputs) MEASURE_MODE=$(1) MEASURE_CORNER=$(2) MEASURE_SDC=constraints/ocu_cluster_$(1).sdc \
+	MEASURE_OUT=$(3)
 
 cell_shares = env MEASURE_SLICE_DB=$(1) MEASURE_CLUSTER_DB=$(MEASURE_CLUSTER_DB) MEASURE_OUT=$(2) \
 	MEASURE_SLICE_HALO=$(patsubst FLOW_HALO=%,%,$(filter FLOW_HALO=%,$(SLICE_PLACE))) \
 	MEASURE_CLUSTER_HALO=$(patsubst FLOW_HALO=%,%,$(filter FLOW_HALO=%,$(CLUSTER_PLACE))) \
 	openroad -exit -no_init -threads 1 scripts/cell_shares.tcl
 
-.PHONY: measure measure-faults measure-views flat-timing flat-timing-fault clock-report clock-report-fault \
-  cell-shares cell-shares-fault reset-sim reset-sim-fault
+.PHONY: measure measure-faults measure-views measure-fault-views flat-timing flat-timing-fault \
+  clock-report clock-report-fault cell-shares cell-shares-fault reset-sim reset-sim-fault
 
 measure: flat-timing clock-report cell-shares reset-sim
 measure-faults: flat-timing-fault clock-report-fault cell-shares-fault reset-sim-fault
@@ -437,9 +438,10 @@ flat-timing: measure-views
 	grep -v '^  budget' $(MEASURE)/flat_timing.txt; \
 	exit $$status
 
-# slice 0's cull_valid net loaded twentyfold must fail setup, the slice's input budget, the cull_
-# crossing of slice 0 and the cull pipeline's step from E0 to E1
-flat-timing-fault: measure-views
+# Slice 0's cull_valid net loaded twentyfold must fail setup, the slice's input budget, the cull_
+# crossing of slice 0 and the cull pipeline's step from E0 to E1. The open flop and bank clock pins
+# must be reported as a register without its clock edge and an unclocked SRAM.
+flat-timing-fault: measure-views measure-fault-views
 	mkdir -p $(MEASURE)/fault
 	$(PYTHON_EXE) tests/cases/spef_heavy_net.py $(MEASURE_CLUSTER_SPEF) $(MEASURE)/fault/ocu_cluster_heavy.spef u_slice0:cull_valid 20
 	! $(call flat_session,func,SS,$(MEASURE)/fault/flat_func_SS.txt) MEASURE_CLUSTER_SPEF=$(MEASURE)/fault/ocu_cluster_heavy.spef \
@@ -448,32 +450,44 @@ flat-timing-fault: measure-views
 	grep 'FLAT FAIL func SS: u_slice0 cull_valid: in max delay outside the slice' $(MEASURE)/fault/flat_func_SS.txt
 	grep 'FLAT FAIL func SS: crossing u_slice0 cull spine to slice: setup slack' $(MEASURE)/fault/flat_func_SS.txt
 	grep 'FLAT FAIL func SS: path cull E0 to E1: setup slack' $(MEASURE)/fault/flat_func_SS.txt
-	@echo "flat-timing-fault: the loaded net was reported"
+	! $(call flat_session,func,FF,$(MEASURE)/fault/flat_func_FF.txt) $(fault_views) \
+	  $(MEASURE_STA) scripts/flat_timing.tcl > $(MEASURE)/fault/flat_func_FF.log 2>&1
+	grep -E 'FLAT FAIL func FF: [1-9][0-9]* of [0-9]+ registers see no active clock edge' \
+	  $(MEASURE)/fault/flat_func_FF.txt
+	grep -E 'FLAT FAIL func FF: sram u_slice0/\S+: clock pin not clocked' $(MEASURE)/fault/flat_func_FF.txt
+	@echo "flat-timing-fault: the loaded net and the open clock pins were reported"
 
-# insertion at every slice clock pin, SRAM clock pin and flop of both levels, at SS and FF
+# insertion at every slice clock pin, SRAM clock pin and flop of both levels, at SS and FF in both modes
 clock-report: measure-views
 	mkdir -p $(MEASURE)/clock
 	rm -f $(MEASURE)/clock/*.txt $(MEASURE)/clock_report.txt
 	status=0; \
-	for corner in SS FF; do \
-	  $(call clock_session,$$corner,$(MEASURE)/clock/$$corner.txt) $(MEASURE_STA) scripts/clock_report.tcl \
-	    > $(MEASURE)/clock/$$corner.log 2>&1 || status=1; \
-	  cat $(MEASURE)/clock/$$corner.txt >> $(MEASURE)/clock_report.txt || status=1; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    result=$(MEASURE)/clock/$${mode}_$$corner.txt; \
+	    $(call clock_session,$$mode,$$corner,$$result) $(MEASURE_STA) scripts/clock_report.tcl \
+	      > $(MEASURE)/clock/$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $$result >> $(MEASURE)/clock_report.txt || status=1; \
+	  done; \
 	done; \
-	cat $(MEASURE)/clock_report.txt; \
+	grep -v '^  pin ' $(MEASURE)/clock_report.txt; \
 	exit $$status
 
-# a slice copy with one bank's clock pin left open must report that pin unclocked
-clock-report-fault:
+# a slice copy with one bank's clock pin and one flop's clock pin left open, for the clock faults
+measure-fault-views:
 	mkdir -p $(MEASURE)/fault/views
-	env MEASURE_DATABASE=$(MEASURE_SLICE_DB) FAULT_DATABASE=$(MEASURE)/fault/ocu_slice_sram_open.odb \
-	  $(MEASURE_ODB) tests/cases/clock_sram_open.tcl
-	$(call level_views,$(MEASURE)/fault/ocu_slice_sram_open.odb,ocu_slice,$(MEASURE)/fault/views)
-	$(call level_views,$(MEASURE_CLUSTER_DB),ocu_cluster,$(MEASURE_VIEWS))
-	! $(call clock_session,SS,$(MEASURE)/fault/clock_SS.txt) MEASURE_SLICE_NETLIST=$(MEASURE)/fault/views/ocu_slice.v \
-	  MEASURE_SLICE_SPEF=$(MEASURE)/fault/views/ocu_slice.spef $(MEASURE_STA) scripts/clock_report.tcl \
-	  > $(MEASURE)/fault/clock_SS.log 2>&1
-	grep -E 'CLOCK FAIL SS: u_slice0/\S+/clk is not clocked' $(MEASURE)/fault/clock_SS.txt
+	env MEASURE_DATABASE=$(MEASURE_SLICE_DB) FAULT_DATABASE=$(MEASURE)/fault/ocu_slice_clock_open.odb \
+	  $(MEASURE_ODB) tests/cases/clock_pins_open.tcl
+	$(call level_views,$(MEASURE)/fault/ocu_slice_clock_open.odb,ocu_slice,$(MEASURE)/fault/views)
+
+fault_views = MEASURE_SLICE_NETLIST=$(MEASURE)/fault/views/ocu_slice.v \
+	MEASURE_SLICE_SPEF=$(MEASURE)/fault/views/ocu_slice.spef
+
+# the open bank clock pin must be reported unclocked
+clock-report-fault: measure-views measure-fault-views
+	! $(call clock_session,func,SS,$(MEASURE)/fault/clock_SS.txt) $(fault_views) \
+	  $(MEASURE_STA) scripts/clock_report.tcl > $(MEASURE)/fault/clock_SS.log 2>&1
+	grep -E 'CLOCK FAIL func SS: u_slice0/\S+/clk is not clocked' $(MEASURE)/fault/clock_SS.txt
 	@echo "clock-report-fault: the open clock pin was reported"
 
 # hold-buffer area, SLVT share and utilization of each level

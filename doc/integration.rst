@@ -57,7 +57,8 @@ Hand-off views
      - built by ``make slice-gds`` and ``make cluster-gds``
    * - flat clock report
      - both
-     - insertion at every slice flop, spine flop and SRAM clock pin, and the skew, at SS and FF
+     - insertion at every slice flop, spine flop and SRAM clock pin, and the skew, at SS and FF in both
+       modes
      - built by ``make clock-report``
 
 The Liberty views are written from an SDC without a driving cell on the clock port, because the timing

@@ -922,8 +922,9 @@ The project's own scripts cover what the sign-off command does not measure.
        between spine and slice with its hold buffers, the coarse-cull port against its reference register,
        the SRAMs against their flops, and the steps of the cull and counter pipelines
      - ``make flat-timing``, shown to fail by ``make flat-timing-fault``
-   * - flat clock report, with insertion at every slice clock pin, slice flop and SRAM clock pin, and the
-       skew across both levels
+   * - flat clock report at SS and FF in both modes, with insertion at every slice clock pin, slice flop,
+       spine flop and SRAM clock pin, the earliest and latest flop of each level, and the skew across both
+       levels
      - ``make clock-report``, shown to fail by ``make clock-report-fault``
    * - hold-buffer share, SLVT share and utilization on the final layout
      - ``make cell-shares``, shown to fail by ``make cell-shares-fault``

@@ -1,5 +1,6 @@
 source scripts/flat_design.tcl
 
+set mode $::env(MEASURE_MODE)
 set out $::env(MEASURE_OUT)
 file mkdir [file dirname $out]
 set lines [source_notes]
@@ -10,6 +11,7 @@ set skew_limit 100.0
 set insertion_limit 595.0
 
 set ::clock_tree_built 1
+lappend lines "clock gate test pins held at 0: [hold_clock_gate_tests]"
 read_sdc $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
@@ -65,8 +67,10 @@ if {![dict exists $groups "spine flops"]} {
 set details [open [file rootname $out]_pins.txt w]
 set sinks {}
 set rows {}
+set pin_lines {}
+set flop_lines {}
 foreach group [lsort [dict keys $groups]] {
-  set values {}
+  set measured {}
   foreach pin [dict get $groups $group] {
     set latency [clock_latency $pin]
     if {$latency eq ""} {
@@ -74,15 +78,28 @@ foreach group [lsort [dict keys $groups]] {
       continue
     }
     puts $details [format "%s %.1f" [get_full_name $pin] $latency]
-    lappend values $latency
-    if {![string match "*clock pin" $group]} {
+    lappend measured [list $latency [get_full_name $pin]]
+    if {[string match "*flops" $group]} {
       lappend sinks [list $latency [get_full_name $pin]]
+    } elseif {[string match "*clock pin" $group]} {
+      lappend pin_lines [format "pin %s/clk at %s: %.1f ps" [lindex $group 0] [get_full_name $pin] $latency]
+    } else {
+      lappend pin_lines [format "pin %s: %.1f ps" [get_full_name $pin] $latency]
     }
   }
-  if {![llength $values]} continue
+  if {![llength $measured]} continue
+  if {[string match "*SRAM clock pins" $group]} {
+    lappend sinks {*}$measured
+  }
+  set values [lmap entry $measured {lindex $entry 0}]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   lappend rows [format "| %-6s | %-32s | %5d | %8.1f | %8.1f | %8.1f |" $corner $group [llength $values] \
     [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  if {[string match "*flops" $group]} {
+    set sorted [lsort -real -index 0 $measured]
+    lappend flop_lines [format "%s: earliest %.1f ps at %s, latest %.1f ps at %s" $group \
+      {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+  }
 }
 close $details
 if {![llength $sinks]} {
@@ -104,8 +121,8 @@ if {$latest > $insertion_limit} {
 }
 
 set result [open $out w]
-puts $result "flat clock report, mode func, corner $corner, insertion from the clock port in ps"
-foreach line $lines {
+puts $result "flat clock report, mode $mode, corner $corner, insertion from the clock port in ps"
+foreach line [concat $lines $flop_lines [lsort -dictionary $pin_lines]] {
   puts $result "  $line"
 }
 puts $result ""
@@ -116,10 +133,10 @@ foreach row $rows {
 }
 puts $result ""
 foreach failure $failures {
-  puts $result "CLOCK FAIL $corner: $failure"
+  puts $result "CLOCK FAIL $mode $corner: $failure"
 }
 if {![llength $failures]} {
-  puts $result "CLOCK PASS $corner"
+  puts $result "CLOCK PASS $mode $corner"
 }
 close $result
 set result [open $out]

@@ -15,6 +15,7 @@ proc fail {message} {
 if {$trees_built} {
   set ::clock_tree_built 1
 }
+lappend lines "clock gate test pins held at 0: [hold_clock_gate_tests]"
 read_sdc $::env(MEASURE_SDC)
 if {$trees_built} {
   set_propagated_clock [all_clocks]
@@ -147,6 +148,19 @@ set idle_in_func scan_*
 
 # each slice instance's register mean, from which its SDC counts the port delays; zero for ideal clocks
 set latencies [dict get [::clock_arrival::latencies $sram_masters] clk]
+
+# a register that sees no active clock edge has its paths untimed
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master ni $sram_masters && ![string match ICG* $master]} {
+    incr registers
+  }
+}
+if {[dict size $latencies] != $registers} {
+  fail "[expr {$registers - [dict size $latencies]}] of $registers registers see no active clock edge"
+}
+
 foreach slice $slices {
   if {!$trees_built} {
     dict set means $slice 0.0
