@@ -18,7 +18,7 @@ help:
 	@echo "       slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff"
 	@echo "       cluster-cts cluster-global-route cluster-route cluster-eco cluster-final cluster-gds images"
 	@echo "scan:  slice-stitch cluster-stitch scan-sim scan-sim-fault check-floorplan check-floorplan-fault"
-	@echo "own:   measure measure-faults flat-timing clock-report cell-shares reset-sim (each with -fault)"
+	@echo "own:   measure measure-faults flat-timing clock-report measure-tables cell-shares reset-sim (each with -fault)"
 	@echo "ci:    ci ci-function ci-flow ci-early"
 	@echo "all:   signoff (both levels from the sources, the sign-off command in full, the own checks)"
 	@echo "model: model model-seeds"
@@ -367,7 +367,7 @@ signoff:
 	status=0; \
 	signoff run signoff/ocu_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ocu_slice || status=1; \
 	signoff run signoff/ocu_cluster.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ocu_cluster || status=1; \
-	for check in flat-timing clock-report cell-shares reset-sim scan-sim check-floorplan; do \
+	for check in flat-timing clock-report measure-tables cell-shares reset-sim scan-sim check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -413,10 +413,11 @@ cell_shares = env MEASURE_SLICE_DB=$(1) MEASURE_CLUSTER_DB=$(MEASURE_CLUSTER_DB)
 	openroad -exit -no_init -threads 1 scripts/cell_shares.tcl
 
 .PHONY: measure measure-faults measure-views measure-fault-views flat-timing flat-timing-fault \
-  clock-report clock-report-fault cell-shares cell-shares-fault reset-sim reset-sim-fault
+  clock-report clock-report-fault measure-tables measure-tables-fault cell-shares cell-shares-fault \
+  reset-sim reset-sim-fault
 
-measure: flat-timing clock-report cell-shares reset-sim
-measure-faults: flat-timing-fault clock-report-fault cell-shares-fault reset-sim-fault
+measure: flat-timing clock-report measure-tables cell-shares reset-sim
+measure-faults: flat-timing-fault clock-report-fault measure-tables-fault cell-shares-fault reset-sim-fault
 
 measure-views:
 	$(call level_views,$(MEASURE_SLICE_DB),ocu_slice,$(MEASURE_VIEWS))
@@ -489,6 +490,24 @@ clock-report-fault: measure-views measure-fault-views
 	  $(MEASURE_STA) scripts/clock_report.tcl > $(MEASURE)/fault/clock_SS.log 2>&1
 	grep -E 'CLOCK FAIL func SS: u_slice0/\S+/clk is not clocked' $(MEASURE)/fault/clock_SS.txt
 	@echo "clock-report-fault: the open clock pin was reported"
+
+# the tables of flat timing and the clock report for the integration notes and the run records
+MEASURE_RUN ?= the run in $(MEASURE)
+
+measure-tables:
+	$(PYTHON_EXE) scripts/measure_tables.py $(MEASURE)/flat_timing.txt $(MEASURE)/clock_report.txt "$(MEASURE_RUN)" \
+	  > $(MEASURE)/tables.rst.part
+	mv $(MEASURE)/tables.rst.part $(MEASURE)/tables.rst
+	@echo "measure-tables: $(MEASURE)/tables.rst"
+
+# the reports less slice 2's dr_ crossings must leave the tables unwritten
+measure-tables-fault:
+	mkdir -p $(MEASURE)/fault
+	grep -v '^  crossing u_slice2 dr ' $(MEASURE)/flat_timing.txt > $(MEASURE)/fault/flat_timing_cut.txt
+	! $(PYTHON_EXE) scripts/measure_tables.py $(MEASURE)/fault/flat_timing_cut.txt $(MEASURE)/clock_report.txt fault \
+	  > $(MEASURE)/fault/tables.rst 2> $(MEASURE)/fault/tables.log
+	grep 'TABLES FAIL: .* 0 crossing lines for u_slice2 dr' $(MEASURE)/fault/tables.log
+	@echo "measure-tables-fault: the missing crossings were reported"
 
 # hold-buffer area, SLVT share and utilization of each level
 cell-shares:

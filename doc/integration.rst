@@ -60,6 +60,11 @@ Hand-off views
      - insertion at every slice flop, spine flop and SRAM clock pin, and the skew, at SS and FF in both
        modes
      - built by ``make clock-report``
+   * - flat timing and clock tables
+     - both
+     - slice budgets by mode, crossings between spine and slices, coarse-cull port, SRAM clock offsets,
+       pipeline steps and clock insertion, as a reStructuredText fragment
+     - built by ``make measure-tables`` from the reports of ``make flat-timing`` and ``make clock-report``
 
 The Liberty views are written from an SDC without a driving cell on the clock port, because the timing
 model would otherwise count that cell (about 25 ps) into every arc and make hold at the top look better
@@ -87,7 +92,9 @@ slice pin. The flat clock report of the routed cluster measures 169.5 to 172.5 p
 SS (103.8 to 106.8 ps at FF), the slice flops at about 409 ps mean, the spine flops at 423.2 ps mean,
 the SRAM clock pins from 350.1 ps, and the largest insertion at 439.5 ps (266.8 ps at FF). The skew
 across both levels is 89.4 ps at SS and 57.8 ps at FF; these rest on the SRAMs' typical-only Liberty and
-are estimates.
+are estimates. The insertion at each slice and SRAM clock pin and the earliest and latest flop of each
+level are tabulated for every release run, and those of run T4 are given in the run record *Flat timing
+and clock tables, run T4*.
 
 Slice budgets
 -------------
@@ -98,6 +105,12 @@ budgets are given in *Design plan*, section Slice budgets. Every slice port is d
 flop within 20 um of its pin, with no logic between, and no path passes combinationally through a slice.
 Hold on the crossings is repaired at the receiving end, inside the slice for its inputs and in the top
 for the spine's boundary inputs.
+
+The scan ports are constrained in the ``func`` mode too, but with ``scan_en`` held low their paths are
+idle, so their maximum delay is held to the ``shift`` budget only. Flat timing also reports, for each
+slice and each class of port (``cull_``, ``sv_``, ``cfg_``, ``rt_``, ``rc_``, ``dr_`` and scan) in each
+direction, the worst hold slack at FF, the worst setup slack at SS and the hold buffers on those paths,
+and fails on any negative slack. The tables of run T4 are given in the same run record.
 
 Placement of the slices
 -----------------------

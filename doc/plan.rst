@@ -926,6 +926,8 @@ The project's own scripts cover what the sign-off command does not measure.
        spine flop and SRAM clock pin, the earliest and latest flop of each level, and the skew across both
        levels
      - ``make clock-report``, shown to fail by ``make clock-report-fault``
+   * - tables of both reports for the integration notes and the run records
+     - ``make measure-tables``, shown to fail by ``make measure-tables-fault``
    * - hold-buffer share, SLVT share and utilization on the final layout
      - ``make cell-shares``, shown to fail by ``make cell-shares-fault``
    * - clock-pin slew on every clock-tree pin

@@ -140,4 +140,5 @@ is left free.
    stitched_placement
    slice_routing
    full_pass
+   measure_tables_t4
    mutants
