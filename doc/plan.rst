@@ -680,7 +680,10 @@ also the mean arrival of the registers at the far end.
      - 0
      - 4,500
 
-The minimum delays in the ``shift`` mode are those of the ``func`` mode.
+The minimum delays in the ``shift`` mode are those of the ``func`` mode. The scan ports carry 600 ps in
+the ``func`` SDC only so that every port is constrained. With ``scan_en`` held low their paths are idle
+in that mode, so flat timing holds their maximum delay to the ``shift`` budget alone and their minimum
+delay to the ``func`` one.
 
 The slice's SDC and its sign-off configuration carry these figures, -20 ps included.
 
@@ -922,12 +925,17 @@ The project's own scripts cover what the sign-off command does not measure.
      - ``make check-floorplan``, shown to fail by ``make check-floorplan-fault``
    * - four-state simulation (Icarus) in which no control output is unknown after reset
      - ``make reset-sim``, shown to fail by ``make reset-sim-fault``
-   * - flat timing across both levels at SS and FF, in both modes, with each slice instance's parasitics,
-       and the slice budgets in each of the four placed contexts
+   * - flat timing across both levels at SS and FF, in both modes, with each slice instance's parasitics:
+       the slice budgets in each of the four placed contexts, setup and hold of every crossing class
+       between spine and slice with its hold buffers, the coarse-cull port against its reference register,
+       the SRAMs against their flops, and the steps of the cull and counter pipelines
      - ``make flat-timing``, shown to fail by ``make flat-timing-fault``
-   * - flat clock report, with insertion at every slice clock pin, slice flop and SRAM clock pin, and the
-       skew across both levels
+   * - flat clock report at SS and FF in both modes, with insertion at every slice clock pin, slice flop,
+       spine flop and SRAM clock pin, the earliest and latest flop of each level, and the skew across both
+       levels
      - ``make clock-report``, shown to fail by ``make clock-report-fault``
+   * - tables of both reports for the integration notes and the run records
+     - ``make measure-tables``, shown to fail by ``make measure-tables-fault``
    * - hold-buffer share, SLVT share and utilization on the final layout
      - ``make cell-shares``, shown to fail by ``make cell-shares-fault``
    * - clock-pin slew on every clock-tree pin
