@@ -14,7 +14,7 @@ CLUSTER_RTL ?= $(call design_files,design.json)
 .PHONY: help
 help:
 	@echo "flow:  slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-views"
-	@echo "       cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-global-place cluster-place"
+	@echo "       cluster-synth cluster-floorplan cluster-pdn cluster-grid-ir cluster-scan cluster-global-place cluster-place"
 	@echo "       slice-cts slice-global-route slice-route slice-final slice-gds slice-handoff"
 	@echo "       cluster-cts cluster-global-route cluster-route cluster-eco cluster-final cluster-gds images"
 	@echo "scan:  slice-stitch cluster-stitch scan-sim scan-sim-fault check-floorplan check-floorplan-fault"
@@ -100,7 +100,8 @@ slice-views: slice-handoff
 
 CLUSTER := $(FLOW_BUILD)/ocu_cluster
 CLUSTER_SDC := constraints/ocu_cluster_func.sdc
-CLUSTER_PLACE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_DENSITY=0.62 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice
+CLUSTER_PLACE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_DENSITY=0.62 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice \
+  FLOW_SLEW_MARGIN=20 FLOW_PLACE_EDITS=flow/cluster/place_boundary.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-global-place cluster-place
 
@@ -118,6 +119,26 @@ cluster-pdn: cluster-floorplan
 	  $(CLUSTER)/2_floorplan.odb $(SLICE_VIEWS) flow/libraries.tcl flow/cluster/pdn.tcl -- \
 	  $(call tcl_stage,ocu_cluster,FLOW_BLOCKS=ocu_slice,flow/cluster/pdn.tcl)
 
+# Static drop of the top's grid alone, before placement, with each slice at its measured power: as
+# built and with the upper layers made nearly ideal in turn, which shows the share of each layer.
+# A flow analysis for designing the grid; the sign-off command's IR check is the figure that counts.
+CLUSTER_GRID_SLICE_MW ?= 41.9
+CLUSTER_GRID_IR := $(CLUSTER)/reports/grid_ir
+grid_ir = env IR_DATABASE=$(CLUSTER)/3_pdn.odb IR_NET=$(1) IR_IDEAL="$(2)" IR_SLICE_MW=$(CLUSTER_GRID_SLICE_MW) \
+	IR_SPINE_MW=0 IR_OUT=$(CLUSTER_GRID_IR)/$(1)_$(3).txt $(OPENROAD) flow/cluster/ir_layers.tcl > $(CLUSTER_GRID_IR)/$(1)_$(3).log 2>&1
+
+.PHONY: cluster-grid-ir
+cluster-grid-ir: cluster-pdn
+	mkdir -p $(CLUSTER_GRID_IR)
+	for net in VDD VSS; do \
+	  $(call grid_ir,$${net},,built) && \
+	  $(call grid_ir,$${net},M9 V8,m9) && \
+	  $(call grid_ir,$${net},M9 V8 M8 V7,m8) && \
+	  $(call grid_ir,$${net},M9 V8 M8 V7 M7 V6,m7) || exit 1; \
+	done
+	cat $(addprefix $(CLUSTER_GRID_IR)/,VDD_built.txt VDD_m9.txt VDD_m8.txt VDD_m7.txt VSS_built.txt VSS_m9.txt VSS_m8.txt VSS_m7.txt) \
+	  | tee $(CLUSTER)/reports/grid_ir.txt
+
 cluster-scan: cluster-pdn
 	$(STAGE) $(CLUSTER)/4_scan.odb $(CLUSTER)/4_scan.log \
 	  $(CLUSTER)/3_pdn.odb $(SLICE_VIEWS) flow/libraries.tcl flow/scan_swap.tcl -- \
@@ -130,7 +151,8 @@ cluster-global-place: cluster-scan
 
 cluster-place: cluster-stitch
 	$(STAGE) $(CLUSTER)/6_place.odb $(CLUSTER)/6_place.log \
-	  $(CLUSTER)/5_scan_stitch.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py -- \
+	  $(CLUSTER)/5_scan_stitch.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py \
+	  flow/cluster/boundary.tcl flow/cluster/place_boundary.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_PLACE),flow/detail_place.tcl)
 
 # continuous integration
@@ -280,24 +302,27 @@ slice-handoff: slice-final slice-gds
 	    $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=$$corner FLOW_VIEW_DB=$(SLICE)/final.odb FLOW_VIEW_DIR=$(SLICE_HANDOFF),flow/views.tcl) || exit 1; \
 	done
 
-# the top's clock tree, routing and GDS on the routed slice's views. FLOW_SLICE_LATENCY is the
-# routed slice's mean flop insertion at SS from its clock pin (slice routing record), to which the
-# spine's leaf trees are padded.
-SLICE_LATENCY_SS ?= 248
-CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice
+# The top's clock tree, routing and GDS on the routed slice's views. The spine's leaf trees are padded
+# up to the slice clock pins' mean arrival plus FLOW_SLICE_LATENCY, the slice registers' insertion
+# from their clock pin as flat timing sees it. The first full pass measured 236.3 ps flat against the
+# slice's own 248.2 ps, and spine registers 4 ps later after routing than the tree stage estimated,
+# so the figure is the slice's own mean at SS (250.2 ps in its last run) less 11.9 and 4 ps.
+SLICE_LATENCY_SS ?= 234
+CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice FLOW_ROUTE_SLEW_MARGIN=25
 CLUSTER_LEFS := $(SLICE_LEFS) $(SLICE)/views/ocu_slice.lef
 
 .PHONY: cluster-cts cluster-global-route cluster-route cluster-eco cluster-final cluster-gds
 
 cluster-cts: cluster-place
 	$(STAGE) $(CLUSTER)/7_cts.odb $(CLUSTER)/7_cts.log \
-	  $(CLUSTER)/6_place.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/clock_tree.tcl flow/stage_report.tcl flow/cluster/cts.tcl -- \
+	  $(CLUSTER)/6_place.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/clock_tree.tcl flow/stage_report.tcl \
+	  flow/cluster/boundary.tcl flow/cluster/cts.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_SLICE_LATENCY=$(SLICE_LATENCY_SS),flow/cluster/cts.tcl)
 
 cluster-global-route: cluster-cts
 	$(STAGE) $(CLUSTER)/8_global_route.odb $(CLUSTER)/8_global_route.log \
 	  $(CLUSTER)/7_cts.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/global_route.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/global_route.tcl)
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_MAX_DISPLACEMENT="1000 200",flow/global_route.tcl)
 
 cluster-route: cluster-global-route
 	$(STAGE) $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.log \

@@ -712,13 +712,26 @@ get 4,500 ps outside the slice in the ``shift`` mode. Of these, 4,000 ps lie out
 Power grid and static IR drop
 -----------------------------
 
-The slice grid has M1 and M2 rails on every row pair (0.54 um pitch), M5 straps 0.12 um wide and M6 straps
-0.288 um wide, both on a 5.4 um pitch. The M6 straps are the slice's supply pins. The macros' M4 supply
-rails join M5 straps of their own: 1.08 um apart over the register file and 2.7 um apart over the banks.
-With the core's 5.4 um straps alone, the register file's 5.5 mW reached its rails at one or two points
-each, and the routed slice read 1.64% of drop at its supply terminal (slice routing record). The top has M5 and M6 straps over the spine, M7 straps that cross
-and join the slices' M6 pins, and an M8 and M9 mesh. The top is fed at supply points on M9 on a 40 um
-pitch for each rail, each point a pad-sized group on the straps.
+The slice grid has M1 and M2 rails on every row pair (0.54 um pitch), M5 straps 0.12 um wide on a
+2.7 um pitch and M6 straps 0.288 um wide on a 5.4 um pitch. The M6 straps are the slice's supply pins.
+The macros' M4 supply rails join M5 straps of their own: 1.08 um apart over the register file and 2.7 um
+apart over the banks. With M5 straps 5.4 um apart the routed slice read 0.748% of drop, and almost all
+of it lay below M5: 2.0 mV in the M1 and M2 rails and 1.2 mV in the via stacks from M2 to M5. Halving the
+strap pitch shortens the rails between feeds and doubles the stacks, and the slice then read 0.46% (power
+grid record). The routed slice uses about 13% of its M5 tracks, so the denser straps cost no routing.
+
+The top has M5 and M6 straps over the spine, as in the slice, and M7 straps 0.544 um wide on a 10.8 um
+pitch. Over each slice a macro grid lays M7 straps on a 5.4 um pitch that cross every M6 supply pin of
+the slice with a full via array. Above them, M8 straps 1.96 um wide on a 6.0 um pitch (the deck's largest
+width, 2.0 um, at the 1.0 um spacing that wide straps need) and M9 straps 1.6 um wide on a 10 um pitch
+carry the supply from the supply points. M8 and M9 carry no signals. The top is fed at supply points on
+M9 on a 40 um pitch for each rail, each point a pad-sized group on the straps.
+
+The first routed top read 3.52% of drop with M8 and M9 straps 1.6 um wide on a 20 um pitch. Solving the
+grid again with the upper layers made nearly ideal in turn showed where the 24.7 mV at the worst slice
+went: 2.9 mV in M9 and its vias, 10.6 mV in M8 and the M7 to M8 vias, 5.8 mV in M7 and the M6 to M7 vias,
+and 5.4 mV in the slice's own M6 pins as the abstract gives them. M8 spreads the current sideways from the
+pad columns, which stand 40 um apart, so it was widened first.
 
 The static drop budget of 3% of the supply on each rail is shared out between the levels, since their drops
 add. At the typical corner's 0.70 V:
@@ -746,15 +759,16 @@ each of the 30 supply points of a rail on the die of 191.088 x 228.150 um. The p
 4.0 W/mm2 is 2.51 times the 1.6 W/mm2 at which a grid of this kind (M9 at 0.4 ohm a square, points on the
 straps under a 16 um pad, 50 um apart) read 1.3% of drop, as the sign-off command's notes on closing
 record for ASAP7. The drop grows with the power density and with the square of the pitch, so the estimate
-is 1.3% x 2.51 x (40/50)^2 = 2.1% for the top, against its 2.25%. At a 50 um pitch it would be 3.3%. The
-margin is small, so the grid-only IR run of the top is made before placement, and a miss there is met by a
-closer supply pitch. A slice's own drop from its pins is typically about 0.2%, against its 0.75%.
+is 1.3% x 2.51 x (40/50)^2 = 2.1% for the top, against its 2.25%. That estimate assumed a mesh as strong
+as the one in the notes, and the first routed top, with thinner M8, read 3.52%. The supply points stay
+on their 40 um pitch, and the grid above M6 is sized for the current instead, as described above.
 
 The top sees the slices as abstracts, which carry no current of their own. The top's IR run must therefore
 carry the slices' power, and each slice instance counts with at least 40 mW, or with the slice's own
-measured power where that is higher. This is set in the top's sign-off configuration, and stays listed as
-pending until the top's IR run exists. The first IR run of the top is made on the grid alone, before
-placement.
+measured power where that is higher. This is set in the top's sign-off configuration. Before placement,
+``make cluster-grid-ir`` solves the top's grid alone with each slice at its measured power, as built and
+with the upper layers made nearly ideal in turn. It is a design aid, and the sign-off command's IR check
+on the routed top is the figure that counts.
 
 Threshold flavours and cell shares
 ----------------------------------

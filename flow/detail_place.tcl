@@ -11,8 +11,18 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(FLOW_LAYERS) -clock M4-[lindex [split $::env(FLOW_LAYERS) -] 1]
 estimate_parasitics -placement
 
-# electrical repair, then legal rows
-repair_design
+# placement edits of one level
+if {[info exists ::env(FLOW_PLACE_EDITS)]} {
+  source $::env(FLOW_PLACE_EDITS)
+}
+
+# electrical repair, then legal rows. The top keeps a margin here: its long nets to the slices and
+# the edge pins came out of routing up to 15% over the slew limit after a repair without one.
+set margin 0
+if {[info exists ::env(FLOW_SLEW_MARGIN)]} {
+  set margin $::env(FLOW_SLEW_MARGIN)
+}
+repair_design -slew_margin $margin -cap_margin $margin
 
 # the detailed placer rejects rows under a partial blockage (DPL-0004 on their endcaps), so the
 # channel blockage goes once global placement has spread the cells by it

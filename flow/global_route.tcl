@@ -31,10 +31,21 @@ write_stage_summary 8_global_route_first
 
 # electrical and timing repair on the routed estimates, each followed by legal rows and a reroute
 # of the nets that moved. Slew and load keep 10% in hand: the routed slice read 326 ps at 13 scan
-# enable pins against the 320 ps limit after a repair without margin.
-repair_design -slew_margin 10 -cap_margin 10
+# enable pins against the 320 ps limit after a repair without margin. The top sets its own margin.
+set margin 10
+if {[info exists ::env(FLOW_ROUTE_SLEW_MARGIN)]} {
+  set margin $::env(FLOW_ROUTE_SLEW_MARGIN)
+}
+repair_design -slew_margin $margin -cap_margin $margin
+
+# On the top, a repeater on a net that crosses a slice lands over the slice, up to half its width
+# (38 um) from the nearest row, beyond the legaliser's default reach.
+set legalise {}
+if {[info exists ::env(FLOW_MAX_DISPLACEMENT)]} {
+  set legalise [list -max_displacement $::env(FLOW_MAX_DISPLACEMENT)]
+}
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalise
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -42,7 +53,7 @@ estimate_parasitics -global_routing
 # hold inside a block 4 to 6 ps worse.
 repair_timing -setup -hold -setup_margin 5 -hold_margin 15
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalise
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

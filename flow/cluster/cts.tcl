@@ -29,76 +29,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
-# ---- boundary registers of each slice, found before the clock net is taken apart: the spine
-# registers that drive a slice input or that a slice output drives, through buffers and inverters
-# only, other than scan and clock
-proc passes_through {inst} {
-  set name [[$inst getMaster] getName]
-  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
-}
-proc is_register {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
-proc drivers_of {net depth} {
-  if {$net eq "NULL" || $depth > 8} { return {} }
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found [$inst getName]
-    } elseif {[passes_through $inst]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend found {*}[drivers_of [$input getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-proc loads_of {net depth} {
-  if {$net eq "NULL" || $depth > 8} { return {} }
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found [$inst getName]
-    } elseif {[passes_through $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend found {*}[loads_of [$output getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-set owners [dict create]
-foreach k {0 1 2 3} {
-  foreach iterm [[$block findInst u_slice$k] getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {$name eq "clk" || [string match scan_* $name] || [$iterm getNet] eq "NULL"} continue
-    if {[$iterm isInputSignal]} {
-      set registers [drivers_of [$iterm getNet] 0]
-    } elseif {[$iterm isOutputSignal]} {
-      set registers [loads_of [$iterm getNet] 0]
-    } else {
-      continue
-    }
-    foreach register $registers {
-      dict set owners $register $k 1
-    }
-  }
-}
-set boundary [dict create]
-dict for {name slices} $owners {
-  if {[dict size $slices] == 1} {
-    dict set boundary $name [lindex [dict keys $slices] 0]
-  }
-}
-puts "clock: [dict size $boundary] boundary registers belong to one slice, [expr {[dict size $owners] - [dict size $boundary]}] to several"
+# boundary registers of each slice, found before the clock net is taken apart
+source flow/cluster/boundary.tcl
 
 # ---- geometry
 set die [$block getDieArea]
@@ -242,9 +174,13 @@ proc clock_net_create {name} {
   return $net
 }
 
+# The trunk runs 5.4 um east of the centre line. On the centre line it took the M5 track of the H's
+# north leg, which the router then laid on M7, and the north slice clock pins came 3 ps after the
+# south ones (first full pass). Off the line, both legs see the same free tracks.
 set big BUFx12_ASAP7_75t_L
-set root [place_buffer clk_h_root $big $mid_x [expr {$port_y - 3.0}]]
-set centre [place_buffer clk_h_centre $big $mid_x $centre_y]
+set trunk_x [expr {$mid_x + 5.4}]
+set root [place_buffer clk_h_root $big $trunk_x [expr {$port_y - 3.0}]]
+set centre [place_buffer clk_h_centre $big $trunk_x $centre_y]
 set north [place_buffer clk_h_north $big $mid_x $north_y]
 set south [place_buffer clk_h_south $big $mid_x $south_y]
 # the gap taps stand at the outboard end of the gap between the slices of a column
@@ -289,6 +225,17 @@ foreach k {0 1 2 3} {
   [[dict get $branch $k] findITerm Y] connect $net
   [[$block findInst u_slice$k] findITerm clk] connect $net
   [[dict get $tap_k $k] findITerm A] connect $net
+}
+
+# Trunk and H at twice the minimum spacing against crosstalk. The kit's width table allows no
+# double width on M5 to M7 (0.032 um and then 0.16 um on M6 and M7), so the width stays minimum.
+create_ndr -name clock_h \
+  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+foreach net [$block getNets] {
+  if {[string match clknet_h_* [$net getName]]} {
+    assign_ndr -ndr clock_h -net [$net getName]
+  }
 }
 
 # each tap drives its group of sinks
