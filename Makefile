@@ -19,7 +19,7 @@ help:
 	@echo "       cluster-cts cluster-global-route cluster-route cluster-eco cluster-final cluster-gds images"
 	@echo "scan:  slice-stitch cluster-stitch scan-sim scan-sim-fault check-floorplan check-floorplan-fault"
 	@echo "own:   measure measure-faults flat-timing clock-report cell-shares reset-sim (each with -fault)"
-	@echo "ci:    ci ci-function ci-flow ci-early"
+	@echo "ci:    ci ci-function ci-flow ci-early slice-placed-views"
 	@echo "all:   signoff (both levels from the sources, the sign-off command in full, the own checks)"
 	@echo "model: model model-seeds"
 
@@ -90,10 +90,37 @@ slice-place: slice-stitch
 	  $(SLICE)/5_scan_stitch.odb $(SLICE_SDC) flow/libraries.tcl flow/detail_place.tcl flow/layout_image.py -- \
 	  $(call tcl_stage,ocu_slice,$(SLICE_PLACE),flow/detail_place.tcl)
 
-# the top is built on the routed slice's hand-off views (slice-handoff below)
-SLICE_VIEWS := $(SLICE)/views/ocu_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/ocu_slice_$(corner).lib)
+# The top is built on the routed slice's hand-off views (slice-handoff below). CI builds it on views
+# of the placed slice instead, kept in a folder of their own. Only the command line can set the
+# source (SLICE_VIEW_SOURCE=placed), so that a stray environment variable never puts the full flow
+# on placed views.
+SLICE_VIEW_SOURCE = routed
+SLICE_PLACED_VIEWS := $(SLICE)/placed_views
+ifeq ($(SLICE_VIEW_SOURCE),placed)
+SLICE_VIEW_DIR := $(SLICE_PLACED_VIEWS)
+else ifeq ($(SLICE_VIEW_SOURCE),routed)
+SLICE_VIEW_DIR := $(SLICE)/views
+else
+$(error SLICE_VIEW_SOURCE is $(SLICE_VIEW_SOURCE), not routed or placed)
+endif
+SLICE_VIEWS := $(SLICE_VIEW_DIR)/ocu_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/ocu_slice_$(corner).lib)
 
-slice-views: slice-handoff
+# folder that flow/libraries.tcl reads the views from
+export FLOW_BLOCK_VIEWS := $(notdir $(SLICE_VIEW_DIR))
+
+.PHONY: slice-placed-views
+slice-views: $(if $(filter placed,$(SLICE_VIEW_SOURCE)),slice-placed-views,slice-handoff)
+
+# views of the placed slice with estimated parasitics, each corner in its own session
+slice-placed-views: slice-place
+	$(STAGE) $(SLICE_PLACED_VIEWS)/ocu_slice.lef $(SLICE_PLACED_VIEWS)/lef.log \
+	  $(SLICE)/6_place.odb flow/libraries.tcl flow/views.tcl -- \
+	  $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=lef FLOW_VIEW_DB=$(SLICE)/6_place.odb FLOW_VIEW_DIR=$(SLICE_PLACED_VIEWS),flow/views.tcl)
+	for corner in SS TT FF; do \
+	  $(STAGE) $(SLICE_PLACED_VIEWS)/ocu_slice_$$corner.lib $(SLICE_PLACED_VIEWS)/$$corner.log \
+	    $(SLICE)/6_place.odb $(SLICE_SDC) flow/libraries.tcl flow/views.tcl -- \
+	    $(call tcl_stage,ocu_slice,FLOW_SDC=$(SLICE_SDC) FLOW_VIEW=$$corner FLOW_VIEW_DB=$(SLICE)/6_place.odb FLOW_VIEW_DIR=$(SLICE_PLACED_VIEWS),flow/views.tcl) || exit 1; \
+	done
 
 # cluster flow
 
@@ -347,7 +374,8 @@ CI_BUILD := build/ci
 SIGNOFF_CORES ?= 6
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow check-floorplan check-floorplan-fault ci-early
+ci:
+	$(MAKE) --no-print-directory SLICE_VIEW_SOURCE=placed ci-function ci-flow check-floorplan check-floorplan-fault ci-early
 
 ci-function:
 	signoff run signoff/ocu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice
@@ -355,7 +383,8 @@ ci-function:
 
 ci-early: slice-place cluster-place
 	signoff run signoff/ocu_slice.toml --early $(SLICE)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice.early
-	signoff run signoff/ocu_cluster.toml --early $(CLUSTER)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster.early
+	signoff run signoff/ocu_cluster.toml --early $(CLUSTER)/6_place.odb -D slice_views=$(SLICE_VIEW_DIR) -j $(SIGNOFF_CORES) \
+	  --out $(CI_BUILD)/ocu_cluster.early
 
 # sign-off: both levels rebuilt from the sources, the sign-off command in full on each, then the
 # project's own checks. Every step runs; the target fails if any of them failed.

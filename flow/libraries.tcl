@@ -38,10 +38,11 @@ foreach corner $corners {
   }
 }
 
-# hardened blocks from their own runs
+# hardened blocks from their own runs, from the folder of views that FLOW_BLOCK_VIEWS names
 set blocks [expr {[info exists ::env(FLOW_BLOCKS)] ? $::env(FLOW_BLOCKS) : {}}]
+set block_views [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : "views"}]
 foreach name $blocks {
-  set views $::env(FLOW_BUILD)/$name/views
+  set views $::env(FLOW_BUILD)/$name/$block_views
   read_lef $views/$name.lef
   foreach corner $corners {
     read_liberty -corner $corner $views/${name}_[string toupper $corner].lib

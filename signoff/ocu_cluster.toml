@@ -1,6 +1,10 @@
 include = "signoff/ocu_cluster.limits.toml"
 design = "design.json"
 
+# CI's early run points this at the placed slice's views
+[vars]
+slice_views = "build/flow/ocu_slice/views"
+
 [files]
 synth = "build/flow/ocu_cluster/synth.v"
 odb = "build/flow/ocu_cluster/final.odb"
@@ -16,9 +20,9 @@ model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "ocu_slice"
-lef = "build/flow/ocu_slice/views/ocu_slice.lef"
+lef = "$slice_views/ocu_slice.lef"
 gds = "build/flow/ocu_slice/final.gds"
-lib = { slow = "build/flow/ocu_slice/views/ocu_slice_SS.lib", typical = "build/flow/ocu_slice/views/ocu_slice_TT.lib", fast = "build/flow/ocu_slice/views/ocu_slice_FF.lib" }
+lib = { slow = "$slice_views/ocu_slice_SS.lib", typical = "$slice_views/ocu_slice_TT.lib", fast = "$slice_views/ocu_slice_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -66,16 +66,19 @@ with the ASAP7 platform of OpenROAD-flow-scripts.
 
 The test command is `bash .ci/run`, which runs `make ci`: the function checks of both levels
 (`signoff run --only lock,design,bench,coverage,mutants`), the slice's flow through global placement
-with its checks, the floorplan and scan check (which routes the slice to its hand-off views, since the
-top is placed on them), and `signoff run --early` on both placed levels. It took 37 minutes on this
-machine.
+with its checks, the floorplan and scan check, and `signoff run --early` on both placed levels. CI
+routes nothing. It sets `SLICE_VIEW_SOURCE=placed`, so the top is placed on views of the placed slice
+(abstract LEF and one Liberty per corner with estimated parasitics, from `make slice-placed-views`),
+which are kept in `build/flow/ocu_slice/placed_views` apart from the hand-off views. Every other target
+uses the routed slice's hand-off views. The top's stages rerun when the view source changes, because
+their digests include the paths of the views.
 
 | command | what it does |
 |---|---|
 | `make signoff` | both levels from the sources to GDS, `signoff run` in full on the slice and then on the top, and the project's own checks; fails if any of them fails |
 | `make slice-handoff` | the slice from synthesis to its routed database, GDS and hand-off views (LEF, one Liberty per corner) |
 | `make cluster-gds` | the top from synthesis through clock tree, routing, the ECO stage and GDS, on the slice's views |
-| `make ci` | what CI runs |
+| `make ci` | what CI runs, with the top on the placed slice's views |
 | `make model`, `make model-seeds` | the Murphi protocol models, and the planted faults that must fail them |
 | `make scan-sim`, `make scan-sim-fault` | the scan shift simulation of the final netlists through all 20 chains, and a broken chain that must fail it |
 | `make check-floorplan`, `make check-floorplan-fault` | the floorplan and scan check, and a turned bank that must fail it |
