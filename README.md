@@ -71,7 +71,8 @@ routes nothing. It sets `SLICE_VIEW_SOURCE=placed`, so the top is placed on view
 (abstract LEF and one Liberty per corner with estimated parasitics, from `make slice-placed-views`),
 which are kept in `build/flow/ocu_slice/placed_views` apart from the hand-off views. Every other target
 uses the routed slice's hand-off views. The top's stages rerun when the view source changes, because
-their digests include the paths of the views.
+their digests include the paths of the views. CI took about 17 minutes on this machine, from a clean
+clone of commit 1caac7a (37 minutes while it still routed the slice).
 
 | command | what it does |
 |---|---|
