@@ -322,7 +322,7 @@ cluster-cts: cluster-place
 cluster-global-route: cluster-cts
 	$(STAGE) $(CLUSTER)/8_global_route.odb $(CLUSTER)/8_global_route.log \
 	  $(CLUSTER)/7_cts.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/global_route.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_MAX_DISPLACEMENT="1000 200",flow/global_route.tcl)
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_MAX_DISPLACEMENT="60 20",flow/global_route.tcl)
 
 cluster-route: cluster-global-route
 	$(STAGE) $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.log \

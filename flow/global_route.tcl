@@ -36,13 +36,20 @@ set margin 10
 if {[info exists ::env(FLOW_ROUTE_SLEW_MARGIN)]} {
   set margin $::env(FLOW_ROUTE_SLEW_MARGIN)
 }
-repair_design -slew_margin $margin -cap_margin $margin
 
-# On the top, a repeater on a net that crosses a slice lands over the slice, up to half its width
-# (38 um) from the nearest row, beyond the legaliser's default reach.
+# On the top, repair_design puts a repeater of a net that crosses a slice over the slice, up to half
+# its width (38 um) from the nearest row, and its own legalisation stops there (DPL-0036). Those
+# repeaters are legalised again with a longer reach (in um).
 set legalise {}
 if {[info exists ::env(FLOW_MAX_DISPLACEMENT)]} {
   set legalise [list -max_displacement $::env(FLOW_MAX_DISPLACEMENT)]
+}
+if {[catch {repair_design -slew_margin $margin -cap_margin $margin} message]} {
+  if {![llength $legalise] || ![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "repair_design stopped in legalisation ($message), legalising with a reach of $::env(FLOW_MAX_DISPLACEMENT) um"
+  detailed_placement {*}$legalise
 }
 global_route -start_incremental
 detailed_placement {*}$legalise
