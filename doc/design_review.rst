@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Findings R1 to R14 come from the review of the first plan, and
 R15 to R20 from the review of the specification built on it. R21 to R24 are architecture changes made
-while the RTL was written and measured, R25 and R26 come from the first full pass to GDS, and F1 to F4
+while the RTL was written and measured, R25 and R26 come from the first full pass to GDS, R27 to R29
+from its closure, and F1 to F4
 are the findings of the protocol models (*Protocol
 models*, section Findings). Each finding below was fixed in the plan or the specification as stated, and
 no requirement was eased. A covering run written as ``+test=NAME`` is a run of the top-level testbench.
@@ -242,6 +243,37 @@ not exist yet is marked planned.
      - Each assertion also waits for a flag set by its block's first reset, which only assertions read;
        the bench starts its cycle work at the first rising edge. The design is unchanged.
      - * ``signoff run``, gatesim from three random starts and all ones
+   * - R27
+     - high
+     - The top's grid fed the slices through M8 straps 1.6 um wide on a 20 um pitch, and the routed top
+       read 3.52% of drop against its 2.25%. Solving the grid with the upper layers made ideal in turn
+       put 10.6 of the 24.7 mV in M8 and its vias, which carry each slice's 60 mA sideways from pad
+       columns 40 um apart.
+     - M8 straps of the deck's largest width (1.96 um) on a 6 um pitch, M9 on a 10 um pitch, and M7
+       over each slice on a 5.4 um pitch. The supply points are unchanged. The slice's M5 straps went
+       from 5.4 to 2.7 um apart to give the slice's share margin.
+     - * ``make cluster-grid-ir``, the grid alone with the slices at their power
+       * ``signoff run``, ir on both levels, power grid record
+   * - R28
+     - medium
+     - The trunk came down the spine's centre line on M5, so the H's north leg found its track taken and
+       was routed on M7, and the north slice clock pins came 3 ps after the south ones (106.8 against
+       103.9 ps at FF), outside the slice's latency window.
+     - The trunk runs 5.4 um east of the centre line, and trunk and H get twice the minimum spacing. The
+       kit's width table allows no double width on M5 to M7, so the width stays minimum.
+     - * ``make clock-report``, slice clock pins at SS and FF
+       * ``make flat-timing``, slice clock latency budget
+   * - R29
+     - medium
+     - Global placement pulled some boundary registers toward the spine logic that they feed, beside
+       the other slice of their column (2 and 3 of the north slices' registers were left on their own
+       branch taps), so they hung on the spine's north or south tap, about 15 ps off their slice's
+       registers.
+     - Before legalisation, every boundary register that stands outside its slice's rows or outside the
+       spine strip is moved level with the slice pins that it serves. All four branch taps then carry 47
+       registers.
+     - * ``make cluster-place``, moved registers in the stage log
+       * ``make flat-timing``, crossing classes at FF for each slice
    * - F1
      - high
      - A draw culled speculatively on slot 0 is replayed while slot 1 is open, and slot 1 counts its

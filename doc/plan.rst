@@ -498,27 +498,37 @@ crossing is a short flop-to-flop path.
 Clocking
 --------
 
-The clock enters at the north end of the spine, on its centre line. A trunk runs down the centre line to
-the die centre, and an H branches north and south to the height of the slice clock pins and then east and
-west to the four pins, so every slice pin sees the same wire and buffers. The trunk and the H are placed
-by script and end at tap buffers. Below each tap the tree builder makes the leaf tree for the spine's
-flops, with every gated net listed, and leaf nets that miss the spine's spread are balanced by inserted
-buffers after the tree. The spine's boundary registers for slice K hang on taps of the branch that feeds
-slice K. The outboard depth-result registers are fed by taps whose buffers stand in the gap between the
-slices of a column, since the top places no cells over a slice. The trunk uses a non-default rule of
-double width and spacing on M6 and M7.
+The clock enters at the north end of the spine. A trunk runs down the spine, 5.4 um east of its centre
+line, to the die centre, and an H branches north and south along the centre line to the height of the
+slice clock pins and then east and west to the four pins, so every slice pin sees the same wire and
+buffers. The trunk keeps off the centre line so that both legs of the H find the same free tracks: on the
+line, the trunk took the north leg's M5 track, and the north leg went to M7 and reached its slices 3 ps
+later than the south one. The trunk and the H are placed by script and end at tap buffers. Below each
+tap the tree builder makes the leaf tree for the spine's flops, with every gated net listed, and leaf
+nets that miss the spine's spread are balanced by inserted buffers after the tree. The spine's boundary
+registers for slice K hang on taps of the branch that feeds slice K. The outboard depth-result registers
+are fed by taps whose buffers stand in the gap between the slices of a column, since the top places no
+cells over a slice.
+
+The trunk and the H nets carry a non-default rule of twice the minimum spacing on M2 to M7. Their width
+stays at the minimum, because the kit's width table allows no width between 0.032 um and 0.16 um on M6
+and M7 (and none between 0.024 um and 0.12 um on M5), so a double width is not legal. The spacing halves
+the coupling to neighbours. The longest of them, the net from the centre buffer to the H nodes and the
+gap taps, has about 300 um of wire and four BUFx12 inputs, about 60 fF, so it carries about 40 uA on
+average at 1 GHz and 0.7 V. The kit's technology file gives no current limit for the layers.
 
 As built (``flow/cluster/cts.tcl``): a root BUFx12 at the clock port, the trunk to a BUFx12 at the die
 centre, which drives the two H nodes and the two gap taps; each H node drives the branch buffers of its
 two slices and a leaf tap for its half of the spine; each branch buffer drives its slice's clock pin and
-the tap of that slice's boundary registers. All are BUFx12 placed on free sites and held there. Only
-boundary registers that stand level with their slice join its branch; the placer put some of them
-beside another slice, and those join the spine's north or south tap. Only cells in the outboard strips
-join the gap taps. After the tree, sinks more than 25 um from their leaf driver get a buffer beside them,
-and the leaves are padded with BUFx2 chains up to the slice registers' arrival, the mean of the four slice
-pins plus the slice's own mean insertion; sinks that share a net with tree buffers get their own pads.
-The trunk and H nets carry no non-default rule: the routed top met the clock-slew and skew limits
-without one, and none was tried.
+the tap of that slice's boundary registers. All are BUFx12 placed on free sites and held there. Before
+legalisation at placement, every boundary register that global placement put beside another slice, or
+outside the spine strip, is moved level with the slice pins that it serves
+(``flow/cluster/place_boundary.tcl``), so that each one joins its slice's branch. Only cells in the
+outboard strips join the gap taps. After the tree, sinks more than 25 um from their leaf driver get a
+buffer beside them, and the leaves are padded with BUFx2 chains up to the slice registers' arrival, the
+mean of the four slice pins plus the slice registers' insertion from their pin as flat timing sees it
+(234 ps, set by ``SLICE_LATENCY_SS`` in the Makefile); sinks that share a net with tree buffers get
+their own pads.
 
 Inside the slice, the SRAM clock pins are taken off the tree builder's macro tree and hung on the register
 tree at the depth that gives their budget, because the tree builder would otherwise clock them far ahead

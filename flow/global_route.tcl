@@ -36,23 +36,9 @@ set margin 10
 if {[info exists ::env(FLOW_ROUTE_SLEW_MARGIN)]} {
   set margin $::env(FLOW_ROUTE_SLEW_MARGIN)
 }
-
-# On the top, repair_design puts a repeater of a net that crosses a slice over the slice, up to half
-# its width (38 um) from the nearest row, and its own legalisation stops there (DPL-0036). Those
-# repeaters are legalised again with a longer reach (in um).
-set legalise {}
-if {[info exists ::env(FLOW_MAX_DISPLACEMENT)]} {
-  set legalise [list -max_displacement $::env(FLOW_MAX_DISPLACEMENT)]
-}
-if {[catch {repair_design -slew_margin $margin -cap_margin $margin} message]} {
-  if {![llength $legalise] || ![string match *DPL-0036* $message]} {
-    error $message
-  }
-  puts "repair_design stopped in legalisation ($message), legalising with a reach of $::env(FLOW_MAX_DISPLACEMENT) um"
-  detailed_placement {*}$legalise
-}
+repair_design -slew_margin $margin -cap_margin $margin
 global_route -start_incremental
-detailed_placement {*}$legalise
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -60,7 +46,7 @@ estimate_parasitics -global_routing
 # hold inside a block 4 to 6 ps worse.
 repair_timing -setup -hold -setup_margin 5 -hold_margin 15
 global_route -start_incremental
-detailed_placement {*}$legalise
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
