@@ -303,21 +303,22 @@ cluster-route: cluster-global-route
 	  $(CLUSTER)/8_global_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/detail_route.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/detail_route.tcl)
 
-# Slew and hold repair on the routed top's extracted parasitics, with incremental routing. Not in the
-# chain to cluster-final: on the routed top its detailed route stopped with DRT-1231 (a scan input
-# without an access point, on a net that the ECO had not touched), and the routed top met setup and
-# hold without it (first full pass record).
+# Slew, load and hold repair on the routed top at every corner's parasitics, with only the changed
+# nets routed again; the stage copies the routed database when nothing needs repair. The sign-off
+# run's extraction is used when CLUSTER_ECO_PARASITICS names its parasitics folder (SS.spef, FF.spef).
 CLUSTER_ECO_HOLD_MARGIN ?= 4
+CLUSTER_ECO_PARASITICS ?=
+CLUSTER_ECO_SPEF := $(if $(CLUSTER_ECO_PARASITICS),$(CLUSTER_ECO_PARASITICS)/SS.spef $(CLUSTER_ECO_PARASITICS)/FF.spef,$(CLUSTER)/9_route.spef)
 
 cluster-eco: cluster-route
 	$(STAGE) $(CLUSTER)/9_eco.odb $(CLUSTER)/9_eco.log \
-	  $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.spef $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN),flow/eco.tcl)
+	  $(CLUSTER)/9_route.odb $(CLUSTER_ECO_SPEF) $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl flow/layout_check.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) FLOW_ECO_PARASITICS=$(CLUSTER_ECO_PARASITICS),flow/eco.tcl)
 
-cluster-final: cluster-route
+cluster-final: cluster-eco
 	$(STAGE) $(CLUSTER)/final.odb $(CLUSTER)/final.log \
-	  $(CLUSTER)/9_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/finish.tcl)
+	  $(CLUSTER)/9_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ROUTED=9_eco,flow/finish.tcl)
 
 # the slice streams from its own GDS, whose SRAMs are empty cells
 cluster-gds: cluster-final slice-gds
