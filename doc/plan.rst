@@ -980,12 +980,30 @@ its inputs changes.
      - global and detailed routing, signals to M6 in the slice and to M7 at the top
      - ``make slice-route``, ``make cluster-route``
    * - ECO
-     - scripts on the frozen database, with any RTL or test change as a patch applied to a copy
-     - planned
+     - at the top, slew, load and hold repair on the routed database and a route of the changed nets;
+       later, scripts on the frozen database, with any RTL or test change as a patch applied to a copy
+     - ``make cluster-eco``
    * - views
      - GDS, LEF, netlist, SPEF, SDC, and one Liberty per corner, each written in its own session
      - ``make slice-gds`` and ``make slice-handoff`` (the slice's views, from its routed database, which
        the top reads), ``make cluster-gds``
+
+The top's ECO stage sits between routing and the views, and ``make cluster-final`` reads its database.
+It reads the parasitics of each corner, which are the routed SPEF or, when ``CLUSTER_ECO_PARASITICS``
+names a sign-off run's parasitics folder, that run's own extraction. Slew and load violations are
+repaired with a 10% margin, hold where its slack is under ``CLUSTER_ECO_HOLD_MARGIN`` (4 ps), and setup
+only where it is negative. New and resized cells are legalised with every other cell locked. The nets
+whose pins changed are routed again, together with the nets that have wires on M1 or M2 within 0.2 um
+of one of their pins. The detailed router sees every other wire as an obstruction and runs at most ten
+passes. With nothing to repair, the stage copies the routed database.
+
+The stage fails, and writes no database, when any of these holds:
+
+- the router leaves a marker that does not involve an obstruction,
+- the router's layout check, run on the real wires, finds a marker that the routed database did not
+  have,
+- an antenna violation appears, or a net is left open,
+- setup or hold at SS or FF is worse than before, to the 0.1 ps that the reports print.
 
 The slice runs first, and its abstract feeds the top. The views are written from an SDC without a driving
 cell on the clock port, since the timing model would otherwise count that cell into every arc.

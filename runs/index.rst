@@ -140,4 +140,5 @@ is left free.
    stitched_placement
    slice_routing
    full_pass
+   eco_stage
    mutants

@@ -52,8 +52,8 @@ the top's levels check passes on the slice's run. The power estimate is 41.9 mW 
 for the cluster at TT. Closed besides: the specification and review table, the protocol models
 (`make model`), the scan shift simulation of the final netlists through all 20 chains (`make scan-sim`),
 the four-state reset simulation (`make reset-sim`) and the floorplan and scan check. Open: the misses
-above, and the ECO stage (`make cluster-eco`), whose detailed route stopped with DRT-1231 and which is
-not in the flow yet.
+above. The ECO stage (`make cluster-eco`) now runs in the chain to `cluster-final` (run record
+*ECO stage on the routed top*).
 
 ## Tools
 
