@@ -140,5 +140,6 @@ is left free.
    stitched_placement
    slice_routing
    full_pass
+   eco_stage
    measure_tables_t4
    mutants
