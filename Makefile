@@ -335,7 +335,7 @@ slice-handoff: slice-final slice-gds
 # slice's own 248.2 ps, and spine registers 4 ps later after routing than the tree stage estimated,
 # so the figure is the slice's own mean at SS (250.2 ps in its last run) less 11.9 and 4 ps.
 SLICE_LATENCY_SS ?= 234
-CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice
+CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice FLOW_ROUTE_SLEW_MARGIN=25
 CLUSTER_LEFS := $(SLICE_LEFS) $(SLICE)/views/ocu_slice.lef
 
 .PHONY: cluster-cts cluster-global-route cluster-route cluster-eco cluster-final cluster-gds
@@ -349,7 +349,7 @@ cluster-cts: cluster-place
 cluster-global-route: cluster-cts
 	$(STAGE) $(CLUSTER)/8_global_route.odb $(CLUSTER)/8_global_route.log \
 	  $(CLUSTER)/7_cts.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/global_route.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/global_route.tcl)
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_MAX_DISPLACEMENT="60 20",flow/global_route.tcl)
 
 cluster-route: cluster-global-route
 	$(STAGE) $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.log \

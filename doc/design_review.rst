@@ -85,7 +85,9 @@ not exist yet is marked planned.
      - low
      - A query left open for 2^40 samples wraps its count, possibly to zero, and its draws are released.
      - The count saturates at 2^40 - 1.
-     - proof of the saturating add (planned)
+     - * ``count_carry`` run (an extra bench of the sign-off configuration), slots started below every
+         power of two from 2^8 to 2^40 and at the maximum, counted across the carry into saturation
+       * proof of the saturating add (planned)
    * - R8
      - medium
      - With spine chains 0 to 3 and slice K chains 4K to 4K+3, slice 0 and the spine both drive
@@ -120,21 +122,23 @@ not exist yet is marked planned.
        boundary registers for slice K hang on the branch that feeds slice K. Both hold budgets are
        derived at FF with derates in *Design plan*, section Clocking.
      - * ``make slice-route``, hold at FF in ``func`` and the hold-buffer share of the routed slice
-       * hold at FF in ``func`` and ``shift`` at the top and flat (planned)
+       * ``make flat-timing``, hold at FF in ``func`` and ``shift`` for each crossing class and slice
+         (run E1: worst +29.9 ps), and ``signoff run`` on the top (+10.2 ps)
    * - R12
      - medium
      - 175 mW on 200 x 250 um, scaled from 1.3% at 1.6 W/mm2, gives 2.8 to 3.4% of drop in the top at a
        50 um supply pitch, against a 2% share, while a block's own drop is about 0.2% against 1%.
      - The split is 0.75% in the slice and 2.25% in the top. The top is fed at M9 supply points on a 40
        um pitch for each rail.
-     - IR run of the top, first on the grid alone (planned)
+     - * ``make cluster-grid-ir``, the grid alone
+       * ``signoff run``, ir on the routed top (run E1: 1.52% VDD, 1.35% VSS)
    * - R13
      - medium
      - The spine has 32 or more clock gates. A hand-built trunk with listed nets leaves the gated
        branches unbalanced (84 ps measured on a 72-gate ASAP7 block), against the spine's 25 ps spread.
      - The trunk and H end at tap buffers. The tree builder makes each leaf tree with every gated net
        listed, and leaf nets that miss the spread get buffers after the tree.
-     - flat clock report, spine spread and total skew at SS and FF (planned)
+     - ``make clock-report``, spine spread and total skew at SS and FF (run E1: 74.1 and 47.4 ps)
    * - R14
      - low
      - With fewer than 8 lanes a 16 x 8 request gives a slice 8 tiles and takes two cycles, so the
@@ -165,7 +169,7 @@ not exist yet is marked planned.
        the spine's 15 mW of the 175 mW and reads a drop far below the real one.
      - Each slice instance counts with at least 40 mW in the top's IR run, set in the top's sign-off
        configuration. It stays listed as pending until that run exists.
-     - IR run of the top (planned)
+     - ``signoff run``, ir on the routed top, each slice at its own run's 41.9 mW (run E1)
    * - R18
      - high
      - ``fe_ready`` is held low while slot 0 retires nonzero. The replay of draw D leaves ahead of D's

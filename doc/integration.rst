@@ -122,13 +122,13 @@ clock pins included, is at most 100 ps at every corner.
 Inside the cluster, the clock latency at each slice clock pin is 170 ps at SS, the four pins within
 10 ps, and about 102 ps at FF. The slice's own tree adds 250 ps to its flops and 200 ps to its SRAM clock
 pins at SS. The slice's Liberty carries its internal insertion in its arcs, so the top is timed from the
-slice pin. The flat clock report of the routed cluster measures 169.5 to 172.5 ps at the slice pins at
-SS (103.8 to 106.8 ps at FF), the slice flops at about 409 ps mean, the spine flops at 423.2 ps mean,
-the SRAM clock pins from 350.1 ps, and the largest insertion at 439.5 ps (266.8 ps at FF). The skew
-across both levels is 89.4 ps at SS and 57.8 ps at FF; these rest on the SRAMs' typical-only Liberty and
-are estimates. The insertion at each slice and SRAM clock pin and the earliest and latest flop of each
-level are tabulated for every release run, and those of run T4 are given in the run record *Flat timing
-and clock tables, run T4*.
+slice pin. The flat clock report of run E1 measures 170.7 to 172.4 ps at the slice pins at SS and 106.3
+to 107.7 ps at FF, which is about 5 ps later than planned at FF. The slice flops lie between 397.9 and
+426.8 ps, the spine flops between 386.2 and 426.3 ps, and the SRAM clock pins from 352.7 ps, all at SS.
+The skew across both levels is 74.1 ps at SS and 47.4 ps at FF, and the largest insertion is 426.8 ps
+(259.6 ps at FF). These rest on the SRAMs' typical-only Liberty and are estimates. The insertion at each
+slice and SRAM clock pin and the earliest and latest flop of each level are given in the run record
+*Flat timing and clock tables, run E1*.
 
 Slice budgets
 -------------
@@ -189,16 +189,39 @@ depth-result port registers of the top.
 Power
 -----
 
-The slice's supply pins are its M6 straps, ``VDD`` and ``VSS``, on a 5.4 um pitch across its width. The
-top's M7 straps cross them and join them through V6 vias. The cluster is fed at supply points on M9 on a
-40 um pitch for each rail, each point a pad-sized group on the M9 straps, and the chip's bumps must land
-on those points. The static drop of 3% of the supply per rail is shared as 0.75% inside each slice and
-2.25% in the top, measured from the M9 points. Drop above those points belongs to the chip.
+The slice's supply pins are its M6 straps, ``VDD`` and ``VSS``, on a 5.4 um pitch across its width. Over
+each slice the top lays M7 straps on a 5.4 um pitch that cross every one of them and join them through
+V6 via arrays. Above, M8 straps 1.96 um wide on a 6 um pitch and M9 straps 1.6 um wide on a 10 um pitch
+cover the whole die and carry no signals. The cluster is fed at supply points on M9 on a 40 um pitch for
+each rail, each point a pad-sized group of five points on the M9 strap under it: ``VDD`` at x = 8.48 +
+40k um and ``VSS`` at x = 26.08 + 40k um, both at y = 14 + 40j um. The chip's bumps must land on those
+points.
 
-The power estimate at TT is 40 mW a slice, macros included, and 15 mW for the spine, 175 mW for the
-cluster. The top's IR run counts each slice instance with at least 40 mW, or with the slice's measured
-power where that is higher, because the slice abstracts carry no current of their own. That run is not
-made yet.
+The static drop of 3% of the supply per rail is shared as 0.75% inside each slice and 2.25% in the top,
+measured from the M9 points. Drop above those points belongs to the chip. Run E1 measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - worst point
+   * - slice, from its M6 pins
+     - 0.75%
+     - 0.463%
+     - 0.450%
+     - the sample-count register file
+   * - top, from the M9 points
+     - 2.25%
+     - 1.521%
+     - 1.347%
+     - the centre of ``u_slice2`` (VDD) and ``u_slice1`` (VSS)
+
+The power at TT is 41.9 mW a slice, macros included, and 180.9 mW for the cluster. The top's IR run counts
+each slice instance with its own run's power, because the slice abstracts carry no current of their own.
+These figures rest on the SRAMs' Liberty power and are estimates.
 
 Scan
 ----

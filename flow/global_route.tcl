@@ -36,9 +36,26 @@ set margin 10
 if {[info exists ::env(FLOW_ROUTE_SLEW_MARGIN)]} {
   set margin $::env(FLOW_ROUTE_SLEW_MARGIN)
 }
-repair_design -slew_margin $margin -cap_margin $margin
+
+# On the top, repair_design can put a repeater of a net that crosses a slice over the slice, up to
+# half its width (38 um) from the nearest row, and its own legalisation then stops (DPL-0036) with the
+# repair unfinished. Such repeaters are legalised with a longer reach (in um), and the repair runs
+# again, at most three times.
+set legalise {}
+if {[info exists ::env(FLOW_MAX_DISPLACEMENT)]} {
+  set legalise [list -max_displacement $::env(FLOW_MAX_DISPLACEMENT)]
+}
+set rounds 0
+while {[catch {repair_design -slew_margin $margin -cap_margin $margin} message]} {
+  incr rounds
+  if {![llength $legalise] || ![string match *DPL-0036* $message] || $rounds > 3} {
+    error $message
+  }
+  puts "repair_design: round $rounds stopped in legalisation, legalised with a reach of $::env(FLOW_MAX_DISPLACEMENT) um"
+  detailed_placement {*}$legalise
+}
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalise
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -46,7 +63,7 @@ estimate_parasitics -global_routing
 # hold inside a block 4 to 6 ps worse.
 repair_timing -setup -hold -setup_margin 5 -hold_margin 15
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalise
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

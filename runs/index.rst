@@ -131,6 +131,36 @@ is left free.
      - 0
      - 0 (router and decks)
      - 4,739.1
+   * - slice, M5 straps 2.7 um apart
+     - 6aeb8e8
+     - ocu_slice
+     - GDS, signoff run in full: SIGNOFF PASS, drop 0.463%
+     - +40.9
+     - 0
+     - +6.3
+     - 0
+     - 0 (router and decks)
+     - 1,951.9
+   * - end-to-end sign-off run E1, slice
+     - cc35a6c
+     - ocu_slice
+     - ``make signoff`` from a clean clone: SIGNOFF PASS
+     - +40.9
+     - 0
+     - +6.3
+     - 0
+     - 0 (router and decks)
+     - 1,951.3
+   * - end-to-end sign-off run E1, top
+     - cc35a6c
+     - ocu_cluster
+     - ``make signoff`` from a clean clone: every check met; flat slice budgets missed
+     - +2.6
+     - 0
+     - +10.2
+     - 0
+     - 0 (router and decks)
+     - 4,804.9
 
 .. toctree::
 
@@ -142,4 +172,7 @@ is left free.
    full_pass
    eco_stage
    measure_tables_t4
+   power_grid
+   signoff_e2e
+   measure_tables_e1
    mutants
