@@ -154,7 +154,8 @@ is left free.
    * - end-to-end sign-off run E1, top
      - cc35a6c
      - ocu_cluster
-     - ``make signoff`` from a clean clone: every check met; flat slice budgets missed
+     - ``make signoff`` from a clean clone; SIGNOFF PASS in a ``--record`` run on the same build; flat
+       slice budgets missed
      - +2.6
      - 0
      - +10.2

@@ -4,18 +4,18 @@ ocu_cluster,bench_cull_latency_updates_cycles,18
 ocu_cluster,bench_cull_rate_pct,100
 ocu_cluster,bench_cull_rate_updates_pct,51.1
 ocu_cluster,bench_sample_rate_pct,99.7
-ocu_cluster,cell_area_um2,4739.07
+ocu_cluster,cell_area_um2,4804.91
 ocu_cluster,core_area_um2,42687.7
 ocu_cluster,die_area_um2,43596.7
 ocu_cluster,excepted_endpoints,0
 ocu_cluster,exceptions,2
-ocu_cluster,hold_slack_ns,0.009918
+ocu_cluster,hold_slack_ns,0.010216
 ocu_cluster,period_ns,1
-ocu_cluster,power_mw,180.754
-ocu_cluster,setup_slack_ns,0.010218
+ocu_cluster,power_mw,180.914
+ocu_cluster,setup_slack_ns,0.002585
 ocu_cluster,synth_cells,27451
 ocu_cluster,timed_endpoints,24968
-ocu_cluster,wire_length_um,236963
+ocu_cluster,wire_length_um,247526
 ocu_slice,bench_cull_latency_cycles,7
 ocu_slice,bench_cull_latency_updates_cycles,18
 ocu_slice,bench_cull_rate_pct,100

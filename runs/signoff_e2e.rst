@@ -81,7 +81,10 @@ nothing failed under them:
 
 Its record check failed on the routed wire length, 247,526 um against 236,960 um recorded from run T4
 (2% allowed). Both rows were removed from signoff/pending, and ``signoff run signoff/ocu_cluster.toml
---record`` was run again on the same build to renew runs/signoff.csv (see below).
+-j 6 --record`` was run again on the same build, which renewed the top's figures in runs/signoff.csv::
+
+   SIGNOFF PASS ocu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +135,37 @@ The flat clock report gives a skew of 74.1 ps at SS and 47.4 ps at FF across bot
 pins included (T4: 89.4 and 57.8 ps), and the largest insertion is 426.8 ps at SS. The tables are in
 *Flat timing and clock tables, run E1*.
 
+Global route after a stopped legalisation
+-----------------------------------------
+
+A top built alongside run E1 in the working build (run T5, with the flow scripts of commit 8564493, the
+same as cc35a6c's) met the case that run E1 did not: repair_design at global route put repeaters of two nets that
+cross slice 2 (an ``fe_`` output and a depth-result port net) over the slice, and its own legalisation
+stopped::
+
+   [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+   [INFO DPL-0035]  u_predicate/u_fe_out/wire6962
+   [INFO DPL-0035]  u_dr2_port/wire6974
+
+At 8564493 and cc35a6c the stage legalised those two with a 60 um reach and went on, but the repair had
+stopped with it: the final report of the routed top read up to 655 ps of slew at SS on nets that the
+repair never reached. Commit 1f46fd1
+runs repair_design again after such a legalisation. On a clock tree built again on the same placement,
+the first round stopped as before, and the second found and repaired the rest and legalised without a
+stop::
+
+   repair_design: round 1 stopped in legalisation, legalised with a reach of 60 20 um
+   [INFO RSZ-0034] Found 114 slew violations.
+   [INFO RSZ-0036] Found 13 capacitance violations.
+   [INFO RSZ-0038] Inserted 214 buffers in 109 nets.
+   ss: setup wns 10.9 ps, tns 0.0 ps; hold wns 32.3 ps, tns 0.0 ps
+   ff: setup wns 166.5 ps, tns 0.0 ps; hold wns 12.0 ps, tns 0.0 ps
+
+That database was not routed further, so this path has been seen through global route only.
+
 What was not run
 ----------------
 
 The ECO stage is not in the chain to ``cluster-final`` (ECO stage record), so this run had none.
-``make handoff`` was not part of the run.
+``make handoff`` was not part of the run. Afterwards, ``make handoff-files`` with ``HANDOFF_FLOW`` set to
+run E1's flow folder built all 24 views of both levels and the manifest from its final databases.
