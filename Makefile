@@ -368,13 +368,12 @@ cluster-eco: cluster-route
 	  $(CLUSTER)/9_route.odb $(CLUSTER_ECO_SPEF) $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl flow/layout_check.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) FLOW_ECO_PARASITICS=$(CLUSTER_ECO_PARASITICS),flow/eco.tcl)
 
-# The ECO stage is not in the chain yet: on the routed top of the first full pass its layout check
-# found 127 markers that the routed database did not have (ECO stage record), so cluster-final still
-# reads the routed database.
-cluster-final: cluster-route
+# The ECO stage stops the chain when its repair leaves layout markers that the routed database did not
+# have, as on the routed top of the first full pass (ECO stage record).
+cluster-final: cluster-eco
 	$(STAGE) $(CLUSTER)/final.odb $(CLUSTER)/final.log \
-	  $(CLUSTER)/9_route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE),flow/finish.tcl)
+	  $(CLUSTER)/9_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ROUTED=9_eco,flow/finish.tcl)
 
 # the slice streams from its own GDS, whose SRAMs are empty cells
 cluster-gds: cluster-final slice-gds

@@ -1028,8 +1028,7 @@ its inputs changes.
      - ``make slice-gds`` and ``make slice-handoff`` (the slice's views, from its routed database, which
        the top reads), ``make cluster-gds``, and ``make handoff`` (both levels' views in one place)
 
-The top's ECO stage sits between routing and the views. It is not in the chain yet, so ``make cluster-final``
-still reads the routed database (ECO stage record).
+The top's ECO stage sits between routing and the views, and ``make cluster-final`` reads its database.
 It reads the parasitics of each corner, which are the routed SPEF or, when ``CLUSTER_ECO_PARASITICS``
 names a sign-off run's parasitics folder, that run's own extraction. Slew and load violations are
 repaired with a 10% margin, hold where its slack is under ``CLUSTER_ECO_HOLD_MARGIN`` (4 ps), and setup

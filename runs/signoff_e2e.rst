@@ -166,6 +166,9 @@ That database was not routed further, so this path has been seen through global 
 What was not run
 ----------------
 
-The ECO stage is not in the chain to ``cluster-final`` (ECO stage record), so this run had none.
+The ECO stage was not in the chain to ``cluster-final`` at cc35a6c, so this run had none. Afterwards,
+``flow/eco.tcl`` on run E1's routed top (4 threads) read setup +2.7 ps at SS, hold +10.2 ps at FF and no
+slew or capacitance violation, reported nothing to repair, and wrote a byte-identical copy of the routed
+database. The stage was then put in the chain.
 ``make handoff`` was not part of the run. Afterwards, ``make handoff-files`` with ``HANDOFF_FLOW`` set to
 run E1's flow folder built all 24 views of both levels and the manifest from its final databases.

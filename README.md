@@ -71,9 +71,11 @@ slice, 4,482 in the spine) and the repeaters. No logic was added or removed to r
 
 Open:
 - the two slice budgets above (`signoff/pending`, flat_timing);
-- the ECO stage (`make cluster-eco`), which is scripted but not in the chain to `cluster-final`: on the
-  routed top of run T4 its layout check found 127 markers that the routed database did not have (run
-  record *ECO stage on the routed top*);
+- the ECO stage (`make cluster-eco`) is in the chain to `cluster-final` since commit 0edf670's successor,
+  after run E1. On run E1's routed top it found nothing to repair and copied the database unchanged. Its
+  repair path has only been run on the routed top of run T4, where its layout check found 127 markers
+  that the routed database did not have, so it stopped as designed (run record *ECO stage on the routed
+  top*); a run that needs a repair will stop there until that is resolved;
 - global route on the top: repair_design can stop in its own legalisation (DPL-0036) on a repeater that
   it puts over a slice. Run E1 did not meet it. The stage then legalises with a longer reach and runs the
   repair again; this path was seen in a partial run only (runs/signoff_e2e.rst).
