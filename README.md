@@ -71,7 +71,7 @@ slice, 4,482 in the spine) and the repeaters. No logic was added or removed to r
 
 Open:
 - the two slice budgets above (`signoff/pending`, flat_timing);
-- the ECO stage (`make cluster-eco`) is in the chain to `cluster-final` since commit 0edf670's successor,
+- the ECO stage (`make cluster-eco`) is in the chain to `cluster-final` since commit 6942c46,
   after run E1. On run E1's routed top it found nothing to repair and copied the database unchanged. Its
   repair path has only been run on the routed top of run T4, where its layout check found 127 markers
   that the routed database did not have, so it stopped as designed (run record *ECO stage on the routed
