@@ -76,6 +76,9 @@ Open:
   repair path has only been run on the routed top of run T4, where its layout check found 127 markers
   that the routed database did not have, so it stopped as designed (run record *ECO stage on the routed
   top*); a run that needs a repair will stop there until that is resolved;
+- builds do not repeat exactly: the working build and run E1, from the same scripts at 6 threads, gave
+  slice databases of different size and tops with 2,177 and 2,157 hold buffers after global route. The
+  cause was not looked into;
 - global route on the top: repair_design can stop in its own legalisation (DPL-0036) on a repeater that
   it puts over a slice. Run E1 did not meet it. The stage then legalises with a longer reach and runs the
   repair again; this path was seen in a partial run only (runs/signoff_e2e.rst).
