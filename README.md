@@ -99,9 +99,9 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CI took 16.5 minutes on
-this machine, from a clean clone of commit 1f46fd1 with an empty HOME, while other runs shared the machine
-(37 minutes while it still routed the slice).
+the view source changes, because their digests include the paths of the views. CI took 15.2 minutes on
+this machine, from a clean clone of commit 83c8053 with an empty HOME (16.5 minutes on 1f46fd1 while
+other runs shared the machine, and 37 minutes while it still routed the slice).
 
 | command | what it does |
 |---|---|
