@@ -335,6 +335,10 @@ slice-handoff: slice-final slice-gds
 # slice's own 248.2 ps, and spine registers 4 ps later after routing than the tree stage estimated,
 # so the figure is the slice's own mean at SS (250.2 ps in its last run) less 11.9 and 4 ps.
 SLICE_LATENCY_SS ?= 234
+# The slice-branch taps (registers that capture rc_count and sv_data at the pins) are aimed one pad
+# step ahead of that: run E1 had them 11 ps after the slice registers at SS, and the slice's minimum
+# output delay budget (0 ps) then missed by 9.7 ps outside the slice.
+CLUSTER_BOUNDARY_LEAD ?= 22
 CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice FLOW_ROUTE_SLEW_MARGIN=25
 CLUSTER_LEFS := $(SLICE_LEFS) $(SLICE)/views/ocu_slice.lef
 
@@ -344,7 +348,7 @@ cluster-cts: cluster-place
 	$(STAGE) $(CLUSTER)/7_cts.odb $(CLUSTER)/7_cts.log \
 	  $(CLUSTER)/6_place.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/clock_tree.tcl flow/stage_report.tcl \
 	  flow/cluster/boundary.tcl flow/cluster/cts.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_SLICE_LATENCY=$(SLICE_LATENCY_SS),flow/cluster/cts.tcl)
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_SLICE_LATENCY=$(SLICE_LATENCY_SS) FLOW_BOUNDARY_LEAD=$(CLUSTER_BOUNDARY_LEAD),flow/cluster/cts.tcl)
 
 cluster-global-route: cluster-cts
 	$(STAGE) $(CLUSTER)/8_global_route.odb $(CLUSTER)/8_global_route.log \

@@ -355,6 +355,21 @@ proc slice_target {} {
 set target [slice_target]
 puts [format "clock: spine registers' target %.1f ps at SS" $target]
 
+# The slice-branch taps carry the registers that capture the slice's rc_count and sv_data outputs
+# straight from the pins, and each slice's reset register. The slice budget lets a slice output change
+# at the slice registers' mean arrival, so the spine carries the capture register's hold time and
+# offset on its side: these taps are aimed FLOW_BOUNDARY_LEAD ahead of the target (design plan,
+# slice budgets). Their paths into the spine have over 600 ps of setup slack at SS.
+set boundary_lead $::env(FLOW_BOUNDARY_LEAD)
+set tap_target [dict create]
+foreach tap [list $tap_n $tap_s $gap_w $gap_e] {
+  dict set tap_target [$tap getName] $target
+}
+foreach tap [dict values $tap_k] {
+  dict set tap_target [$tap getName] [expr {$target - $boundary_lead}]
+}
+puts [format "clock: slice-branch taps' target %.1f ps at SS" [expr {$target - $boundary_lead}]]
+
 # pads below each tap, in a few passes
 set pad_step 22.0
 set ::clock_pads 0
@@ -364,7 +379,7 @@ foreach pass {1 2 3} {
     set cell [get_cells [$tap getName]]
     if {[get_pins -quiet -of_objects [output_net $cell] -filter "direction==input"] eq ""} continue
     set needs [dict create]
-    subtree_need $cell $target needs
+    subtree_need $cell [dict get $tap_target [$tap getName]] needs
     pad_subtree $cell $needs 0.0 $pad_step
   }
   estimate_parasitics -placement
@@ -410,7 +425,7 @@ foreach pass {1 2} {
   foreach tap $taps {
     set cell [get_cells [$tap getName]]
     if {[get_pins -quiet -of_objects [output_net $cell] -filter "direction==input"] eq ""} continue
-    incr padded [pad_sinks $cell $target $pad_step]
+    incr padded [pad_sinks $cell [dict get $tap_target [$tap getName]] $pad_step]
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
