@@ -652,14 +652,19 @@ measure-tables:
 	mv $(MEASURE)/tables.rst.part $(MEASURE)/tables.rst
 	@echo "measure-tables: $(MEASURE)/tables.rst"
 
-# the reports less slice 2's dr_ crossings must leave the tables unwritten
+# the reports less slice 2's dr_ crossings, or less slice 3's rc_count budget lines, must leave the tables
+# unwritten
 measure-tables-fault:
 	mkdir -p $(MEASURE)/fault
 	grep -v '^  crossing u_slice2 dr ' $(MEASURE)/flat_timing.txt > $(MEASURE)/fault/flat_timing_cut.txt
 	! $(PYTHON_EXE) scripts/measure_tables.py $(MEASURE)/fault/flat_timing_cut.txt $(MEASURE)/clock_report.txt fault \
 	  > $(MEASURE)/fault/tables.rst 2> $(MEASURE)/fault/tables.log
 	grep 'TABLES FAIL: .* 0 crossing lines for u_slice2 dr' $(MEASURE)/fault/tables.log
-	@echo "measure-tables-fault: the missing crossings were reported"
+	grep -v '^  budget u_slice3 rc_count ' $(MEASURE)/flat_timing.txt > $(MEASURE)/fault/flat_timing_budget_cut.txt
+	! $(PYTHON_EXE) scripts/measure_tables.py $(MEASURE)/fault/flat_timing_budget_cut.txt $(MEASURE)/clock_report.txt \
+	  fault > $(MEASURE)/fault/tables_budget.rst 2> $(MEASURE)/fault/tables_budget.log
+	grep 'TABLES FAIL: .* no budget line for u_slice3 rc_count' $(MEASURE)/fault/tables_budget.log
+	@echo "measure-tables-fault: the missing crossings and the missing budget lines were reported"
 
 # hold-buffer area, SLVT share and utilization of each level
 cell-shares:

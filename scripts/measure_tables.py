@@ -180,6 +180,58 @@ def main():
     out += [table(("ports", "dir", "delay", "func budget", "func worst", "func", "shift budget", "shift worst",
                    "shift"), rows), ""]
 
+    # slice budgets in each of the four placed contexts: the worst bit of each bus, per slice and corner
+    section("Slice budgets in each placed context")
+    out += ["Each figure is the worst bit's delay outside the slice in ps, read in that slice's placed context "
+            "at that corner; a maximum delay must stay at or under the budget, a minimum delay at or over it. "
+            "The scan ports' maximum delay in ``func`` is idle with ``scan_en`` low and held to the ``shift`` "
+            "budget (marked idle). A figure under a missed budget is marked with an asterisk.", ""]
+    for mode in MODES:
+        values = {}
+        budgets = {}
+        for corner in CORNERS:
+            session = flat[(mode, corner)]
+            for slice_name, bus, direction, side, value, budget, margin, port in session["budget"]:
+                key = (bus, direction, side)
+                budgets.setdefault(key, set()).add(budget)
+                mark = "" if float(margin) >= 0 else "*"
+                values.setdefault(key, {})[slice_name, corner] = f"{ps(value)}{mark}"
+            for slice_name, bus, direction, side, value, port in session.get("idle", []):
+                key = (bus, direction, side)
+                budgets.setdefault(key, set()).add("shift")
+                values.setdefault(key, {})[slice_name, corner] = "idle"
+        rows = []
+        for key in sorted(values):
+            if len(budgets[key]) != 1:
+                raise Missing(f"{flat_path} {mode}: budgets {sorted(budgets[key])} for {' '.join(key)}")
+            row = list(key) + [budgets[key].pop()]
+            for slice_name in SLICES:
+                for corner in CORNERS:
+                    if (slice_name, corner) not in values[key]:
+                        raise Missing(f"{flat_path} {mode} {corner}: no budget line for {slice_name} {' '.join(key)}")
+                    row.append(values[key][slice_name, corner])
+            rows.append(row)
+        header = ["ports", "dir", "delay", f"{mode} budget"]
+        header += [f"{slice_name[2:]} {corner}" for slice_name in SLICES for corner in CORNERS]
+        out += [f"Mode ``{mode}``:", "", table(header, rows), ""]
+
+    rows = []
+    for slice_name in SLICES:
+        row = [f"{slice_name}/clk"]
+        for corner in CORNERS:
+            windows = set()
+            for mode in MODES:
+                entry = need(flat[(mode, corner)], "clock pin", (slice_name,), f"{flat_path} {mode} {corner}", 1)
+                windows.add((ps(entry[1]), ps(entry[2]), ps(entry[3])))
+            if len(windows) != 1:
+                raise Missing(f"{flat_path} {corner}: {slice_name}/clk differs between the modes")
+            latency, low, high = windows.pop()
+            verdict = "met" if float(low) <= float(latency) <= float(high) else "missed"
+            row += [f"{low} to {high}", latency, verdict]
+        rows.append(row)
+    out += ["Clock latency at each slice clock pin from the top's clock port (the same in both modes):", "",
+            table(("slice clock pin", "SS window", "SS (ps)", "SS", "FF window", "FF (ps)", "FF"), rows), ""]
+
     # crossings
     section("Crossings between spine and slices")
     rows = []
