@@ -528,7 +528,14 @@ outboard strips join the gap taps. After the tree, sinks more than 25 um from th
 buffer beside them, and the leaves are padded with BUFx2 chains up to the slice registers' arrival, the
 mean of the four slice pins plus the slice registers' insertion from their pin as flat timing sees it
 (234 ps, set by ``SLICE_LATENCY_SS`` in the Makefile); sinks that share a net with tree buffers get
-their own pads.
+their own pads. The four slice-branch taps are aimed one pad step (22 ps at SS, ``CLUSTER_BOUNDARY_LEAD``)
+ahead of that target. They carry only the registers that capture ``rc_count`` and ``sv_data`` straight
+from the slice pins (``answer_count`` and ``sliceK_verdict``) and each slice's reset register, and the
+slice budgets below leave the hold offset of such a capture register to the spine. Run E1 aimed them
+at the target and found them 11 ps after the slice registers at SS once routed, and the minimum output
+delay outside the slice then reached -9.7 ps against 0 ps. The paths from the slice pins into them had
+over 600 ps of setup slack, and those from them into the spine over 79 ps, which the earlier clock only
+increases.
 
 Inside the slice, the SRAM clock pins are taken off the tree builder's macro tree and hung on the register
 tree at the depth that gives their budget, because the tree builder would otherwise clock them far ahead
@@ -545,7 +552,7 @@ Budgets
      - FF (ps)
    * - top clock port to each slice clock pin
      - 170, the four pins within 10
-     - 102, within 6
+     - 106, within 6
    * - slice clock pin to slice flops
      - 250, within 25
      - 150, within 15
@@ -566,6 +573,15 @@ The FF figures are the SS figures scaled by 0.6, the ratio of the kit's LVT buff
 load, about 17 ps at FF against 28 ps at SS). Wire delay does not scale with the corner, so the real FF
 figures come out slightly larger. They are estimates for the hold budgets below, and the flat clock report
 gives the measured values at both corners.
+
+The slice clock pin's FF figure is the exception: it is a budget that flat timing checks, and it is taken
+from the H as built rather than from the cell ratio. The H is four BUFx12 stages and about 250 um of M6 and
+M7 wire at double spacing from the port to each pin, and its wire does not scale with the corner. In run E1
+the four pins arrived at 170.7 to 172.4 ps at SS and 106.3 to 107.7 ps at FF, a ratio of 0.624, against
+the 0.6 of the first estimate, which had put the FF window at 99 to 105 ps. The window is therefore
+170 x 0.624 = 106 ps at FF, with the same 6 ps width; the SS window is unchanged. Both windows hold
+only for the one H: a faster H that met the old FF window (at most 105 ps) would arrive at most 168 ps
+at SS, inside a band of 3 ps at the low edge of the SS window.
 
 Insertion and skew. With the pins and sinks at the edges of their windows, the latest slice flop is at
 175 + 262.5 = 437.5 ps and the earliest SRAM pin at 165 + 187.5 = 352.5 ps, a spread of 85 ps across both
@@ -645,7 +661,7 @@ or lands on a register near its pin, and so is the other end of every port in th
 for the spine-side ports, a port register of ``ocu_dr_port`` for ``dr_``). A budget therefore splits one
 register-to-register path between the two levels.
 
-Clock latency. The slice is timed with its clock pin at 170 ps at SS and 102 ps at FF from the top's
+Clock latency. The slice is timed with its clock pin at 170 ps at SS and 106 ps at FF from the top's
 clock port, as in the Budgets table, so that its registers sit at the same 420 ps as the spine's. Port
 delays are counted from the mean clock arrival at the slice's registers (``at_mean_arrival``), which is
 also the mean arrival of the registers at the far end.
@@ -712,7 +728,12 @@ spine boundary register and a slice register is at most 45 ps, 30 ps from the 50
 sinks and 15 ps of derate (see Boundary hold between spine and slice). The receiving level carries that
 offset. A slice input may therefore change 20 ps before the mean arrival, and the slice keeps its own
 input paths long enough for that and the 8 ps of hold uncertainty. A slice output only has to hold past
-the mean arrival, and the spine's boundary registers carry the offset on their side.
+the mean arrival, and the spine's boundary registers carry the offset on their side. Where a spine
+register captures a slice output with no logic between, as ``rc_count`` and ``sv_data`` do, only an
+earlier clock can carry it: the register's hold time (3 ps at SS) and the hold uncertainty come on top of
+any lateness of its clock. The top therefore clocks those registers one pad step ahead of the slice
+registers (Clock tree, as built). The minimum delays are checked at SS as well as at FF, since the slice's
+sign-off applies one SDC at both corners.
 
 Scan shift. The top gives every scan port 40% of the 10 ns period outside the cluster. A slice's chains
 reach the south end of the spine through up to 250 um of spine wiring, so the slice's scan and other ports

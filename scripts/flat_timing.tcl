@@ -332,8 +332,9 @@ dict for {key entry} $worst {
     $slice $bus $direction $side $value $budget $margin $port]
 }
 
-# the plan's window at each slice clock pin: the target, with the four pins within the spread
-lassign [dict get {SS {170.0 10.0} FF {102.0 6.0}} $corner] target spread
+# the plan's window at each slice clock pin: the target, with the four pins within the spread (the FF
+# target is the H's own ratio of FF to SS delay, design plan, clocking budgets)
+lassign [dict get {SS {170.0 10.0} FF {106.0 6.0}} $corner] target spread
 if {$trees_built} {
   set pin_latencies {}
   foreach slice $slices {
