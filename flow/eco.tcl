@@ -155,6 +155,19 @@ foreach net [$block getNets] {
   }
 }
 
+# The repair's trial moves that it takes back, and the incremental global route, can drop the wires
+# of nets that end up unchanged. Every wire is kept aside across the repair and goes back to its net
+# unless that net changed.
+set saved_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set saved_wires [$net getName] $wire
+  }
+}
+
 global_route -start_incremental
 if {$repair_design} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -166,11 +179,57 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
 
-# Only new and resized cells move. Every other cell is locked while the rows are legalised.
+# Pin, outline and routing obstruction shapes of a master, to tell a swap of threshold flavour in
+# place, which keeps every wire, from a resize. The flavours differ only in their implant layers.
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes [list obstruction [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] \
+      [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+proc same_shapes {old_name master} {
+  set key [list $old_name [$master getName]]
+  if {![dict exists $::shape_matches $key]} {
+    set old [[ord::get_db] findMaster $old_name]
+    dict set ::shape_matches $key [expr {[master_shapes $old] eq [master_shapes $master]}]
+  }
+  return [dict get $::shape_matches $key]
+}
+set shape_matches [dict create]
+
+# A new master with the same shapes at the same place and orientation is a swap in place: its wires
+# stay, and the cell is locked like an unchanged one. Only new, resized and moved cells move while
+# the rows are legalised.
+proc swapped_cell {inst} {
+  set name [$inst getName]
+  if {![dict exists $::cells $name]} {
+    return 0
+  }
+  lassign [dict get $::cells $name] master location orient
+  return [expr {$master ne [[$inst getMaster] getName] && $location eq [$inst getLocation] &&
+    $orient eq [$inst getOrient] && [same_shapes $master [$inst getMaster]]}]
+}
+
 proc changed_cell {inst} {
   set name [$inst getName]
   if {![dict exists $::cells $name]} {
     return 1
+  }
+  if {[swapped_cell $inst]} {
+    return 0
   }
   set was [dict get $::cells $name]
   return [expr {$was ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
@@ -192,7 +251,11 @@ check_placement -verbose
 set changed [dict create]
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
+  if {[swapped_cell $inst]} {
+    incr swapped
+  }
   if {![changed_cell $inst]} continue
   if {[dict exists $cells [$inst getName]]} {
     incr resized
@@ -215,6 +278,17 @@ foreach net [$block getNets] {
 }
 global_connect
 global_route -end_incremental
+dict for {name wire} $saved_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed $name]} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+}
 
 # Held wires on M1 to M2 within 0.2 um of a pin of a changed net would block its access, so those
 # nets are routed again as well.
@@ -311,8 +385,8 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, $resized resized or moved, [dict size $changed] nets to route\
-  ($neighbours of them beside a pin of a changed net)"
+puts "eco: $added cells added, $resized resized or moved, $swapped swapped in place with the same shapes,\
+  [dict size $changed] nets to route ($neighbours of them beside a pin of a changed net)"
 
 # The detailed router works on every net that has guides or wires, which takes as long as the first
 # route. Held nets therefore lend their wires to obstructions and lose their guides for the route,
@@ -355,67 +429,72 @@ proc release {name} {
   dict unset ::held $name
 }
 
-foreach name [dict keys $held] {
-  hold $name
-}
+# a swap in place alone leaves nothing to route
+if {[dict size $changed] == 0} {
+  puts "eco: no net to route"
+} else {
+  foreach name [dict keys $held] {
+    hold $name
+  }
 
-# DRT-1231 (a pin without an access point) can stop the router on a net that the ECO did not touch.
-# That net is released and loses its wires, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  set log $reports/9_eco_route_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 \
-    -droute_end_iter 10 -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set channel [open $log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  # DRT-1231 (a pin without an access point) can stop the router on a net that the ECO did not touch.
+  # That net is released and loses its wires, and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    set log $reports/9_eco_route_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 \
+      -droute_end_iter 10 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set channel [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {[llength $pins] == 0 || $attempt == 3} {
+      error "the ECO's detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      }
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "the ECO's detailed route stopped on $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      if {![dict exists $held [$net getName]]} {
+        error "the ECO's detailed route stopped on $pin of the changed net [$net getName]"
+      }
+      puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
+      release [$net getName]
+      odb::dbWire_destroy [$net getWire]
+      dict set changed [$net getName] $net
+    }
+  }
+  # The router checks a held wire piece by piece, so it finds end-of-line and spacing markers against
+  # the obstructions that the merged wire does not have. It stops after ten passes, and its markers
+  # against obstructions are left to the layout check below, which sees the real wires. Every other
+  # marker fails the stage.
+  set channel [open $reports/9_eco_drc.rpt]
+  set text [read $channel]
   close $channel
-  if {[llength $pins] == 0 || $attempt == 3} {
-    error "the ECO's detailed route stopped: $message"
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+  set obstructed 0
+  set violations 0
+  foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    if {[string match "*obstruction:*" $entry]} {
+      incr obstructed
+    } else {
+      incr violations
     }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "the ECO's detailed route stopped on $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    if {![dict exists $held [$net getName]]} {
-      error "the ECO's detailed route stopped on $pin of the changed net [$net getName]"
-    }
-    puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
-    release [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    dict set changed [$net getName] $net
   }
-}
-# The router checks a held wire piece by piece, so it finds end-of-line and spacing markers against
-# the obstructions that the merged wire does not have. It stops after ten passes, and its markers
-# against obstructions are left to the layout check below, which sees the real wires. Every other
-# marker fails the stage.
-set channel [open $reports/9_eco_drc.rpt]
-set text [read $channel]
-close $channel
-set obstructed 0
-set violations 0
-foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-  if {[string match "*obstruction:*" $entry]} {
-    incr obstructed
-  } else {
-    incr violations
+  puts "eco detailed route: $violations violations, $obstructed against held wires,\
+    [dict size $changed] nets routed"
+  if {$violations > 0} {
+    error "the ECO's detailed route left $violations violations, listed in $reports/9_eco_drc.rpt"
   }
-}
-puts "eco detailed route: $violations violations, $obstructed against held wires,\
-  [dict size $changed] nets routed"
-if {$violations > 0} {
-  error "the ECO's detailed route left $violations violations, listed in $reports/9_eco_drc.rpt"
-}
-foreach name [dict keys $held] {
-  release $name
+  foreach name [dict keys $held] {
+    release $name
+  }
 }
 
 check_antennas -report_file $reports/9_eco_antennas.rpt
@@ -423,7 +502,13 @@ if {[ant::antenna_violation_count] > 0} {
   error "[ant::antenna_violation_count] antenna violations after the ECO"
 }
 if {![design_is_routed]} {
-  error "some nets have no detailed route after the ECO"
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  error "some nets have no detailed route after the ECO, for example [lrange $unrouted 0 4]"
 }
 
 if {$filled > 0} {
