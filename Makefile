@@ -339,10 +339,6 @@ SLICE_LATENCY_SS ?= 234
 # step ahead of that: run E1 had them 11 ps after the slice registers at SS, and the slice's minimum
 # output delay budget (0 ps) then missed by 9.7 ps outside the slice.
 CLUSTER_BOUNDARY_LEAD ?= 22
-# Detailed routing moved the top's worst setup path by -47 ps in run R1 (a retire path that runs
-# from the spine to the east strip and back) against +7 ps in run E1, so the top repairs setup at
-# global route to a margin of 30 ps.
-CLUSTER_ROUTE_SETUP_MARGIN ?= 30
 CLUSTER_ROUTE := FLOW_SDC=$(CLUSTER_SDC) FLOW_LAYERS=M2-M7 FLOW_HALO=1.0 FLOW_BLOCKS=ocu_slice FLOW_ROUTE_SLEW_MARGIN=25
 CLUSTER_LEFS := $(SLICE_LEFS) $(SLICE)/views/ocu_slice.lef
 
@@ -357,7 +353,7 @@ cluster-cts: cluster-place
 cluster-global-route: cluster-cts
 	$(STAGE) $(CLUSTER)/8_global_route.odb $(CLUSTER)/8_global_route.log \
 	  $(CLUSTER)/7_cts.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/global_route.tcl -- \
-	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_MAX_DISPLACEMENT="60 20" FLOW_ROUTE_SETUP_MARGIN=$(CLUSTER_ROUTE_SETUP_MARGIN),flow/global_route.tcl)
+	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_MAX_DISPLACEMENT="60 20",flow/global_route.tcl)
 
 cluster-route: cluster-global-route
 	$(STAGE) $(CLUSTER)/9_route.odb $(CLUSTER)/9_route.log \

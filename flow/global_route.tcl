@@ -60,12 +60,8 @@ global_route -end_incremental -congestion_report_file $reports/8_congestion_desi
 estimate_parasitics -global_routing
 
 # Hold keeps 15 ps here: detailed routing took about 4 ps of it, and flat timing in the top reads
-# hold inside a block 4 to 6 ps worse. The top sets a setup margin of its own.
-set setup_margin 5
-if {[info exists ::env(FLOW_ROUTE_SETUP_MARGIN)]} {
-  set setup_margin $::env(FLOW_ROUTE_SETUP_MARGIN)
-}
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 15
+# hold inside a block 4 to 6 ps worse.
+repair_timing -setup -hold -setup_margin 5 -hold_margin 15
 global_route -start_incremental
 detailed_placement {*}$legalise
 global_route -end_incremental -congestion_report_file $reports/8_congestion_timing.rpt
