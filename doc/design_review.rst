@@ -278,6 +278,23 @@ not exist yet is marked planned.
        registers.
      - * ``make cluster-place``, moved registers in the stage log
        * ``make flat-timing``, crossing classes at FF for each slice
+   * - R30
+     - medium
+     - A spine register that captures ``rc_count`` or ``sv_data`` straight from the slice pin, with no logic
+       between, needs the data to hold past its own clock plus its hold time, while the slice budget only
+       holds the data past the slice registers' mean arrival. With these registers 11 ps after the slice
+       registers at SS, the minimum output delay outside the slice read -9.7 ps against 0 ps.
+     - The taps that carry these registers are aimed one pad step (22 ps at SS) ahead of the slice
+       registers, so the spine carries the offset as the budget says. The minimum delays are checked at
+       SS as well as at FF.
+     - * ``make flat-timing``, minimum output delay of ``rc_count`` and ``sv_data`` in all four contexts
+   * - R31
+     - low
+     - The FF window of the slice clock pin (99 to 105 ps) scaled the SS target by the cell ratio 0.6, but
+       the H is about a fifth wire, which does not scale, and arrives at 0.624 of its SS delay.
+     - The FF window is 106 ps within 6, from the H's own ratio. A faster H that met the old window would
+       leave a band of 3 ps at SS.
+     - * ``make flat-timing``, slice clock pins at FF
    * - F1
      - high
      - A draw culled speculatively on slot 0 is replayed while slot 1 is open, and slot 1 counts its

@@ -12,3 +12,4 @@ spine between them decodes commands, retires queries and decides predicated draw
    plan
    design_review
    integration
+   release

@@ -82,6 +82,34 @@ its search, the 1,024 visibility bits and the 16-entry verdict FIFOs are most of
 The whole design then holds about 4 x 13,974 + 27,920 = 83,816 cells and 20 SRAMs, against the
 first estimate of about 112,000 cells.
 
+The release run (R3, commit 1594d1e) measured the counts below. The placed counts leave out taps and
+fill, and include the clock trees, the hold buffers and the repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - after synthesis
+     - placed and routed
+   * - slice, each of four
+     - 24,000
+     - 13,986
+     - 14,900 (1,268 hold buffers)
+   * - spine
+     - 16,000
+     - 27,451
+     - 34,230 (4,247 hold buffers)
+   * - cluster
+     - 112,000
+     - 83,395
+     - 93,830
+
+The slice is smaller than estimated because its units need fewer cells at 8 lanes, and ``CULL_LANES``
+cannot exceed 8 (*Design review*, R10). The spine is larger because it holds 5,798 registers: the retire
+queue, the 1,024 visibility bits, the speculation table and the port registers of the four depth-result
+links. No logic was added or removed to reach a size.
+
 Slices 0 and 1 stand on the west side of the spine (0 north, 1 south) and are placed mirrored about the
 vertical axis (MY). Slices 2 and 3 stand on the east side (2 north, 3 south) and are placed R0. The
 depth-result link ``drK`` belongs to slice K, and slice K drives scan chains 4K+4 to 4K+7.
@@ -1053,10 +1081,14 @@ The top's ECO stage sits between routing and the views, and ``make cluster-final
 It reads the parasitics of each corner, which are the routed SPEF or, when ``CLUSTER_ECO_PARASITICS``
 names a sign-off run's parasitics folder, that run's own extraction. Slew and load violations are
 repaired with a 10% margin, hold where its slack is under ``CLUSTER_ECO_HOLD_MARGIN`` (4 ps), and setup
-only where it is negative. New and resized cells are legalised with every other cell locked. The nets
-whose pins changed are routed again, together with the nets that have wires on M1 or M2 within 0.2 um
-of one of their pins. The detailed router sees every other wire as an obstruction and runs at most ten
-passes. With nothing to repair, the stage copies the routed database.
+only where it is negative. New and resized cells are legalised with every other cell locked. A cell
+whose threshold flavour changed in place keeps its wires, because the kit's flavours share their pin and
+routing shapes and differ only in the implant layers, so such a swap needs a new GDS and no routing.
+Every wire is set aside during the repair and returned to its net unless that net changed, because the
+repair's trial moves and the incremental global route can drop the wires of nets that end unchanged.
+The nets whose pins changed are routed again, together with the nets that have wires on M1 or M2 within
+0.2 um of one of their pins. The detailed router sees every other wire as an obstruction and runs at most
+ten passes. With nothing to repair, the stage copies the routed database.
 
 The stage fails, and writes no database, when any of these holds:
 

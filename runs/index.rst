@@ -145,9 +145,9 @@ is left free.
      - cc35a6c
      - ocu_slice
      - ``make signoff`` from a clean clone: SIGNOFF PASS
-     - +40.9
+     - +36.2 (sign-off)
      - 0
-     - +6.3
+     - +12.6 (sign-off)
      - 0
      - 0 (router and decks)
      - 1,951.3
@@ -162,6 +162,47 @@ is left free.
      - 0
      - 0 (router and decks)
      - 4,804.9
+   * - release run R0, both levels
+     - 518f5f2
+     - ocu_slice, ocu_cluster
+     - ``make signoff`` from a clean clone: SIGNOFF PASS at both levels; flat slice budgets missed;
+       databases equal to run E1's
+     - +36.2 / +2.6 (sign-off)
+     - 0
+     - +12.6 / +10.2 (sign-off)
+     - 0
+     - 0 (router and decks)
+     - 1,951.3 / 4,804.9
+   * - release run R1, top
+     - 398c07a
+     - ocu_cluster
+     - ECO: stopped on 31 new layout markers after detailed routing left -24.7 ps of setup
+     - -24.7
+     - -24.7
+     - +9.5
+     - 0
+     - 0 (router)
+     - 4,790.4
+   * - release run R2, top
+     - 689b082
+     - ocu_cluster
+     - global route: stopped, superseded
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - release run R1 continued, both levels
+     - 1594d1e
+     - ocu_slice, ocu_cluster
+     - ``make signoff`` on run R1's build: SIGNOFF PASS at both levels, every own check passes
+     - +36.2 / +15.9 (sign-off)
+     - 0
+     - +12.6 / +10.0 (sign-off)
+     - 0
+     - 0 (router and decks)
+     - 1,951.3 / 4,790.4
 
 .. toctree::
 
@@ -176,4 +217,6 @@ is left free.
    power_grid
    signoff_e2e
    measure_tables_e1
+   release_runs
+   measure_tables_r3
    mutants

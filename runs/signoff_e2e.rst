@@ -79,6 +79,10 @@ nothing failed under them:
    slew/func/SS pass 0 pins over; worst place2754/Y 0.3085 ns (at most 0.32)
    pending/* fail nothing fails under the pending row ocu_cluster:electrical: remove the row
 
+The slice's setup and hold figures in the table below were first given as +40.9 and +6.3 ps, which are the figures
+of the earlier slice run with M5 straps 2.7 um apart. The slice's worst-path excerpt of this run, and run
+R0, which rebuilt the same slice database, read +36.2 and +12.6 ps.
+
 Its record check failed on the routed wire length, 247,526 um against 236,960 um recorded from run T4
 (2% allowed). Both rows were removed from signoff/pending, and ``signoff run signoff/ocu_cluster.toml
 -j 6 --record`` was run again on the same build, which renewed the top's figures in runs/signoff.csv::
@@ -93,10 +97,10 @@ Its record check failed on the routed wire length, 247,526 um against 236,960 um
      - slice
      - top
    * - setup at SS, func (ps)
-     - +40.9
+     - +36.2
      - +2.6
    * - hold at FF (ps)
-     - +6.3
+     - +12.6
      - +10.2
    * - static drop VDD / VSS
      - 0.463% / 0.450%

@@ -9,23 +9,26 @@ of the top `ocu_cluster`, 20 SRAMs in all.
 
 ![routed cluster](runs/ocu_cluster_final.png)
 
+The routed cluster of release run R3, drawn from its GDS: the four slices around the spine, under the M8
+and M9 power straps that cover the die.
+
 The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`doc/interface.rst`), the
 *Design plan* with floorplan and clocking (`doc/plan.rst`), the *Design review* table and the
 *Integration notes*. Runs and their records are in `runs/`.
 
 ## Status
 
-Both levels are built from the RTL to GDS at 1.0 GHz by one `make signoff` from a clean checkout (run
-E1, commit cc35a6c, 2 h 24 min, runs/signoff_e2e.rst). Both levels are signed off on run E1's
-databases: **SIGNOFF PASS ocu_slice** in the run itself, and **SIGNOFF PASS ocu_cluster** in a second
-`signoff run --record` on the same build, after the two pending rows that nothing failed under had been
-removed (in the run itself the top failed only on those rows and on the recorded wire length). The
-project's flat timing still misses two slice budgets, listed in `signoff/pending`. The RTL is frozen
-at commit a9961e2 (see *Design plan*, RTL freeze). Figures that rest on the SRAMs' typical-only Liberty
-or power are estimates.
+Release 1.0 is commit 1594d1e (*Release 1.0* in `doc/`). One `make signoff` from a clean clone of that
+commit (release run R3, runs/release_runs.rst) builds both levels from the RTL to GDS at 1.0 GHz and
+gives **SIGNOFF PASS ocu_slice** and **SIGNOFF PASS ocu_cluster**, and every one of the project's own
+checks passes: flat timing with the slice budgets in all four placed contexts, the flat clock report, the
+cell shares, the reset and scan simulations, and the floorplan and scan check. `signoff/pending` is
+empty. The RTL is frozen at commit a9961e2 (see *Design plan*, RTL freeze). Figures that rest on the
+SRAMs' typical-only Liberty or power are estimates.
 
-The figures below come from run E1 (commit cc35a6c), measured by `signoff run` and by the project's own
-checks on the final databases of both levels.
+The figures below come from release run R3 (commit 1594d1e), measured by `signoff run` and by the
+project's own checks on the final databases of both levels; the bench figures come from the sign-off
+command's bench runs.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -34,54 +37,54 @@ checks on the final databases of both levels.
 | request to verdict, at most 8 cycles | 7 | bench `+test=workload` |
 | cull rate with updates on every beat, at least 40% | 51.1% | bench `+test=workload` |
 | latency with updates on every beat, at most 32 cycles | 18 | bench `+test=workload` |
-| setup and hold met flat with extracted parasitics, SS and FF, every mode | met: setup +4.1 ps (SS), hold +10.4 ps (FF); sign-off alone: slice +40.9 / +6.3 ps, top +2.6 / +10.2 ps (estimates at the SRAMs) | `make flat-timing`, `signoff run` |
+| setup and hold met flat with extracted parasitics, SS and FF, every mode | met: setup +15.9 ps (SS), hold +10.6 ps (FF); sign-off alone: slice +36.2 / +12.6 ps, top +15.9 / +10.0 ps (estimates at the SRAMs) | `make flat-timing`, `signoff run` |
 | hold between the slices and the spine | met in every crossing class of every slice, worst +29.9 ps at FF | `make flat-timing` |
-| skew 100 ps across both levels, SRAM pins included | 74.1 ps at SS, 47.4 ps at FF (estimate: SRAM views are typical only) | `make clock-report` |
-| insertion delay at most 595 ps | 426.8 ps at SS, 259.6 ps at FF | `make clock-report` |
-| hold buffers under 10% of cell area | 4.74% slice, 6.80% top | `make cell-shares` |
-| SLVT at most 35% of cells | 24.54% slice, 18.42% top | `make cell-shares` |
+| skew 100 ps across both levels, SRAM pins included | 80.3 ps at SS, 49.8 ps at FF (estimate: SRAM views are typical only) | `make clock-report` |
+| insertion delay at most 595 ps | 430.6 ps at SS, 260.3 ps at FF | `make clock-report` |
+| hold buffers under 10% of cell area | 4.74% slice, 6.46% top | `make cell-shares` |
+| SLVT at most 35% of cells | 24.54% slice, 18.51% top | `make cell-shares` |
 | static IR drop 3% per rail (0.75% slice, 2.25% top) | slice 0.463% VDD / 0.450% VSS, top 1.521% VDD / 1.347% VSS (estimates: SRAM power from Liberty only) | `signoff run` (ir) |
-| slew, capacitance and fanout within Liberty's limits | met at both levels, worst slew 0.3085 ns at SS in the top | `signoff run` (electrical) |
-| slice budgets met in all four placed contexts | **missed**: minimum output delay outside the slice to -8.3 ps at SS against 0 ps (rc_count, sv_data); slice clock pins 106.3 to 107.7 ps at FF against 99 to 105 ps | `make flat-timing` |
+| slew, capacitance and fanout within Liberty's limits | met at both levels, worst slew 0.3107 ns at SS in the top (limit 0.32) | `signoff run` (electrical) |
+| slice budgets met in all four placed contexts | met: every port budget in every context, smallest margin 4.4 ps (`dr_ready` of u_slice3, 445.6 against 450 ps); `rc_count` and `sv_data` minimum output delay at least +16.2 ps (budget 0); slice clock pins 168.3 to 170.5 ps at SS (window 165 to 175) and 104.6 to 106.4 ps at FF (window 103 to 109) | `make flat-timing` |
 | slice outline 1.4 : 1 at 52% starting utilization | 52.0% at floorplan, die 8,175.5 um2 (goal 8,176) | `make check-floorplan`, `signoff run` (goals) |
 | top outline | 43,597 um2 (goal 43,600) | `signoff run` (goals) |
 | channels between slices at most 12 um | 10.0 um | `make check-floorplan` |
 | coverage (the sign-off command's bar, 90%) | 100% of lines and branches at both levels | `signoff run` (coverage), in CI |
 
-Other sign-off results in run E1: at both levels drc, lvs, routing, grid, placement, macros, gatesim (RTL
-and final netlists from four starts), equiv, rtl, crossings, clocks, corners, parasitics, goals and
-mutants pass, and the top's levels check passes on the slice's run. Power at TT is 41.9 mW a slice and
-180.9 mW for the cluster. Closed besides: the specification and review table, the protocol models
-(`make model`), the scan shift simulation of the final netlists through all 20 chains (`make scan-sim`),
-the four-state reset simulation (`make reset-sim`) and the floorplan and scan check.
+Other sign-off results in run R3: at both levels drc, lvs, routing, grid, placement, macros, gatesim (RTL
+and final netlists from four starts), equiv, rtl, crossings, clocks, corners, parasitics, goals, record
+and mutants pass, and the top's levels check passes on the slice's run. Power at TT is 41.9 mW a slice
+and 180.9 mW for the cluster. The top's ECO stage repaired the one setup miss that detailed routing left
+(-24.7 ps) with a threshold-flavour swap in place and routed nothing. Closed besides: the specification
+and review table, the protocol models (`make model`), the scan shift simulation of the final netlists
+through all 20 chains (`make scan-sim`), the four-state reset simulation (`make reset-sim`) and the
+floorplan and scan check. Two clean builds of the same scripts at 6 threads gave byte-identical
+databases.
 
 Size against the requirements' estimate of about 112,000 cells (24,000 a slice and 16,000 in the
-spine), from run E1:
+spine), from run R3:
 
 | level | estimate | after synthesis | placed, fill and taps aside |
 |---|---|---|---|
 | slice (each) | 24,000 | 13,986 | 14,900 |
-| spine | 16,000 | 27,451 | 34,424 |
-| cluster | 112,000 | 83,395 | 94,024 |
+| spine | 16,000 | 27,451 | 34,230 |
+| cluster | 112,000 | 83,395 | 93,830 |
 
 The slice's units need fewer cells at 8 lanes than the estimate assumed (*Design review*, R10). The spine
 is larger than estimated: it has 5,798 registers, among them the retire queue, the 1,024 visibility bits
 and the depth-result port registers. The placed counts add the clock trees, the hold buffers (1,268 a
-slice, 4,482 in the spine) and the repeaters. No logic was added or removed to reach a size.
+slice, 4,247 in the spine) and the repeaters. No logic was added or removed to reach a size.
 
 Open:
-- the two slice budgets above (`signoff/pending`, flat_timing);
-- the ECO stage (`make cluster-eco`) is in the chain to `cluster-final` since commit 6942c46,
-  after run E1. On run E1's routed top it found nothing to repair and copied the database unchanged. Its
-  repair path has only been run on the routed top of run T4, where its layout check found 127 markers
-  that the routed database did not have, so it stopped as designed (run record *ECO stage on the routed
-  top*); a run that needs a repair will stop there until that is resolved;
-- builds do not repeat exactly: the working build and run E1, from the same scripts at 6 threads, gave
-  slice databases of different size and tops with 2,177 and 2,157 hold buffers after global route. The
-  cause was not looked into;
+- the ECO stage's repair path with new or resized cells: on the routed top of run T4 its route added
+  layout markers (corner spacing to held wires) in every attempt, so a run that needs such a repair
+  stops there (run record *ECO stage on the routed top*). Swaps of threshold flavour in place pass;
 - global route on the top: repair_design can stop in its own legalisation (DPL-0036) on a repeater that
-  it puts over a slice. Run E1 did not meet it. The stage then legalises with a longer reach and runs the
-  repair again; this path was seen in a partial run only (runs/signoff_e2e.rst).
+  it puts over a slice. No release run met it. The stage then legalises with a longer reach and runs
+  the repair again; this path was seen in a partial run only (runs/signoff_e2e.rst);
+- detailed routing moved one long spine path by -47 ps from global route in run R1 (it runs from the
+  spine to the east outboard strip and back, through retire logic placed in the strip); the spine's
+  logic is not kept out of the outboard strips.
 
 ## Tools
 
@@ -99,9 +102,9 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CI took 15.2 minutes on
-this machine, from a clean clone of commit 83c8053 with an empty HOME (16.5 minutes on 1f46fd1 while
-other runs shared the machine, and 37 minutes while it still routed the slice).
+the view source changes, because their digests include the paths of the views. CI took 18.7 minutes on
+this machine, from a clean clone of commit 1594d1e with an empty HOME while two sign-off runs shared it
+(15.2 minutes on 83c8053 with the machine to itself, and 37 minutes while it still routed the slice).
 
 | command | what it does |
 |---|---|
