@@ -106,3 +106,9 @@ These are open besides:
   through retire logic that placement put in the east outboard strip, which nothing keeps the spine's
   logic out of.
 - The skew and the SRAM figures rest on the SRAMs' typical-only Liberty and are estimates.
+
+Not run
+-------
+
+The sign-off command's release mode (``signoff run --release``) was not run on this build, and no sign-off
+run judged the ECO stage's repair path with a route, since run R3 did not need one.

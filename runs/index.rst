@@ -203,6 +203,17 @@ is left free.
      - 0
      - 0 (router and decks)
      - 1,951.3 / 4,790.4
+   * - release run R3, both levels
+     - 1594d1e
+     - ocu_slice, ocu_cluster
+     - ``make signoff`` from a clean clone: SIGNOFF PASS at both levels, every own check passes; release
+       1.0
+     - +36.2 / +15.9 (sign-off)
+     - 0
+     - +12.6 / +10.0 (sign-off)
+     - 0
+     - 0 (router and decks)
+     - 1,951.3 / 4,790.4
 
 .. toctree::
 

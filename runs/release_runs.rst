@@ -121,3 +121,63 @@ run again on its build. Every stage up to ``9_route.odb`` of both levels was up 
    CLOCK PASS func SS / func FF / shift SS / shift FF
    SHARES PASS
    RESET PASS
+
+Run R3: commit 1594d1e, the release run
+---------------------------------------
+
+Run R3 is the release run: one ``make signoff`` from a clean clone of commit 1594d1e, started at 02:09:52
+while run R1 continued beside it, then ``make handoff`` on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+   * - slice: synthesis to GDS and hand-off views
+     - 02:28
+   * - top: synthesis to placement
+     - 02:34
+   * - top: clock tree and global route with repair
+     - 02:55
+   * - top: detailed route
+     - 03:56
+   * - top: ECO stage (one swap in place), final and GDS
+     - 04:04
+   * - ``signoff run`` on the slice and on the top
+     - 04:34
+   * - own checks
+     - 04:46 (2 h 36 min in all)
+
+It repeated run R1 up to detailed routing: the slice databases are byte for byte equal, the top's
+placement and clock tree too, and the router reported the same violation count in every pass. The
+files of the top's global and detailed route differ in their bytes, which was not traced further, but
+the ECO stage read the same timing from them, to 0.1 ps, and made the same single swap.
+
+::
+
+   eco before: ss setup -24.7 ps, hold 30.1 ps; ff setup 166.4 ps, hold 9.5 ps; slew violations 0
+   eco: 0 cells added, 0 resized or moved, 1 swapped in place with the same shapes, 0 nets to route
+   eco layout check: 381 markers before, 381 after, 0 new
+   eco after:  ss setup 15.9 ps, hold 30.1 ps; ff setup 166.4 ps, hold 9.5 ps; slew violations 0
+   SIGNOFF PASS ocu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ocu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT PASS func SS / func FF / shift SS / shift FF
+   CLOCK PASS func SS / func FF / shift SS / shift FF
+   SHARES PASS
+   RESET PASS
+   scan checks: 4 passed, 0 failed (slice); 20 passed, 0 failed (top)
+   floorplan and scan checks: 1327 passed, 0 failed
+
+The sign-off figures, the flat timing and clock reports and the cell shares of run R3 equal those of run
+R1 continued, file for file.
+
+``make handoff`` then wrote the 24 views of both levels and the manifest in 1.5 minutes::
+
+   commit 1594d1e34217536029e179d43a8179341722952b
+   working tree clean
+
+The figures of run R3 are those of *Release 1.0* and of *Flat timing and clock tables, run R3*. Against
+run R0 the slice budgets are met (minimum output delay of ``rc_count`` and ``sv_data`` at least +16.2 ps
+against -9.7 ps), flat setup at SS rose from +4.1 to +15.9 ps, the skew at SS rose from 74.1 to 80.3 ps
+because the slice-branch taps now run ahead of the other spine flops, and the top has 235 fewer hold
+buffers (4,247).
