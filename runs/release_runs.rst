@@ -47,7 +47,7 @@ the registers that capture ``rc_count`` and ``sv_data`` one pad step ahead of th
 commit's message also names the new FF window of the slice clock pins, but the commit held only the
 removal of a stale notes file, so the window change reached the next commit instead.
 
-At the tree stage the lead took 8 pads off the four taps, and their registers' mean arrival at SS moved
+At the tree stage the tap lead took 8 pads off the four taps, and their registers' mean arrival at SS moved
 from 402 to 408 ps to 373 to 384 ps (placement estimates). The top then needed 4,247 hold buffers after
 global route against 4,482 in run R0. Global route ended at setup +10.4 ps at SS and hold +8.5 ps at FF.
 
@@ -71,7 +71,7 @@ shapes. The stage took it for a resize, routed the cell's nets and 351 neighbour
 31 new layout markers, so the run ended there (1 h 54 min).
 
 Flat timing on run R1's routed top (``9_route.odb`` with the routed slice, extracted by the measurement
-views) showed what the lead does to the slice budgets. Only the setup miss above failed:
+views) showed what the tap lead does to the slice budgets. Only the setup miss above failed:
 
 .. list-table::
    :header-rows: 1
