@@ -23,6 +23,7 @@ help:
 	@echo "all:   signoff (both levels from the sources, the sign-off command in full, the own checks)"
 	@echo "views: handoff handoff-files handoff-manifest-fault (both levels' final views in build/handoff, HANDOFF_FLOW for another run)"
 	@echo "model: model model-seeds"
+	@echo "1.1:   eco-sources eco-synth eco-top eco-gds eco-checks (the functional ECO on release 1.0's final top)"
 
 # flow settings
 
@@ -259,7 +260,8 @@ scan-sim-fault: scan-netlists scan-cells
 	@echo "scan-sim-fault: the broken chains were reported"
 
 # floorplan, pins, macros, chains and layers of the placed levels against the specification
-check_floorplan = env CHECK_SLICE_FLOORPLAN=$(SLICE)/4_scan.odb CHECK_SLICE=$(1) CHECK_CLUSTER=$(CLUSTER)/6_place.odb \
+CHECK_CLUSTER_DB ?= $(CLUSTER)/6_place.odb
+check_floorplan = env CHECK_SLICE_FLOORPLAN=$(SLICE)/4_scan.odb CHECK_SLICE=$(1) CHECK_CLUSTER=$(CHECK_CLUSTER_DB) \
 	CHECK_SLICE_SETTINGS="$(SLICE_PLACE) $(SLICE_ROUTE)" CHECK_CLUSTER_SETTINGS="$(CLUSTER_PLACE)" \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
@@ -509,6 +511,65 @@ ci-early: slice-place cluster-place
 	signoff run signoff/ocu_cluster.toml --early $(CLUSTER)/6_place.odb -D slice_views=$(SLICE_VIEW_DIR) -j $(SIGNOFF_CORES) \
 	  --out $(CI_BUILD)/ocu_cluster.early
 
+# release 1.1: the speculation disable bit as a functional ECO on release 1.0's final top
+
+# The frozen RTL and bench stay as they are. make copies them and applies the patches in eco/.
+ECO := $(FLOW_BUILD)/ocu_cluster_eco
+ECO_SOURCES := build/eco/src
+ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(CLUSTER_RTL))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp --parents $(CLUSTER_RTL) tb/ocu_tb.sv $(ECO_SOURCES)/
+	patch -s -p1 -d $(ECO_SOURCES) < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -s -p1 -d $(ECO_SOURCES) < eco/tb.patch; fi
+
+eco-synth: eco-sources
+	$(STAGE) $(ECO)/synth.v $(ECO)/synth.log $(ECO_RTL) flow/synthesis.mk flow/cluster/config.mk flow/cluster/canonicalize.tcl $(CLUSTER_SDC) -- \
+	  $(call synthesize,cluster,$(ECO_RTL),$(ECO))
+
+# The change is made on release 1.0's final top, with the sign-off run's extraction of that top for
+# the repair, so the top's sign-off run comes first.
+ECO_START := $(CLUSTER)/final.odb
+ECO_PARASITICS = $(SIGNOFF_BUILD)/ocu_cluster/parasitics
+ECO_HOLD_MARGIN ?= 4
+
+.PHONY: eco-top eco-gds eco-checks
+
+eco-top: eco-synth cluster-gds
+	$(STAGE) $(ECO)/final.odb $(ECO)/eco.log \
+	  $(ECO_START) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(SLICE_VIEWS) $(CLUSTER_SDC) \
+	  flow/libraries.tcl flow/stage_report.tcl eco/speculate_disable.tcl eco/route.tcl -- \
+	  $(call tcl_stage,ocu_cluster_eco,$(CLUSTER_ROUTE) ECO_START=$(ECO_START) ECO_PARASITICS=$(ECO_PARASITICS) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco/speculate_disable.tcl)
+
+eco-gds: eco-top slice-gds
+	$(STAGE) $(ECO)/final.gds $(ECO)/gds.log $(ECO)/final.def $(CLUSTER_LEFS) $(CELL_GDS) $(SLICE)/final.gds -- \
+	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      --output $(ECO)/klayout.lyt --lef-files $(CLUSTER_LEFS) --reference-dir $(ECO) && \
+	    env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ocu_cluster -rd in_def=$(ECO)/final.def \
+	      -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO)/klayout.lyt \
+	      -rd out_file=$(ECO)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
+
+# the project's own checks on the changed top, in folders of their own
+ECO_MEASURE := build/measure_eco
+ECO_SCAN := build/scan_eco
+
+eco-checks:
+	status=0; \
+	for check in flat-timing clock-report measure-tables cell-shares; do \
+	  $(MAKE) --no-print-directory $$check MEASURE=$(ECO_MEASURE) MEASURE_CLUSTER_DB=$(ECO)/final.odb \
+	    MEASURE_RUN="$(MEASURE_RUN)" || { echo "make eco-checks: $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory reset-sim MEASURE=$(ECO_MEASURE) RESET_RTL="$(ECO_RTL)" || { echo "make eco-checks: reset-sim failed"; status=1; }; \
+	$(MAKE) --no-print-directory scan-sim SCAN=$(ECO_SCAN) SCAN_CLUSTER_DB=$(ECO)/final.odb || { echo "make eco-checks: scan-sim failed"; status=1; }; \
+	mkdir -p $(ECO_SCAN); \
+	$(MAKE) --no-print-directory check-floorplan SCAN=$(ECO_SCAN) CHECK_CLUSTER_DB=$(ECO)/final.odb || { echo "make eco-checks: check-floorplan failed"; status=1; }; \
+	exit $$status
+
 # sign-off: both levels rebuilt from the sources, the sign-off command in full on each, then the
 # project's own checks. Every step runs; the target fails if any of them failed.
 SIGNOFF_BUILD := build/signoff
@@ -522,6 +583,9 @@ signoff:
 	for check in flat-timing clock-report measure-tables cell-shares reset-sim scan-sim check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-gds || { echo "make signoff: the ECO stage failed"; status=1; }; \
+	signoff run signoff/ocu_cluster_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ocu_cluster_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || { echo "make signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 
 # own measurements

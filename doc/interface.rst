@@ -245,7 +245,8 @@ and a QUERY_END while the retire queue holds 64 entries. The command path holds 
 QUERY_BEGIN or QUERY_END commands that wait (the decode register, one waiting entry and the port
 register), and ``cmd_ready`` is low while the waiting entry is taken. CONFIG_WRITE and
 SUMMARY_CLEAR never wait: they take effect when accepted, also ahead of waiting commands, since their
-effect on the coarse-cull requests is not ordered with draws and queries.
+effect on the coarse-cull requests is not ordered with draws and queries. The one exception is
+speculate_disable, which acts on draws and follows the command order (see Configuration registers).
 
 Configuration registers
 -----------------------
@@ -268,6 +269,11 @@ Configuration registers
      - compare_greater
      - 0
      - 0 compare less, 1 compare greater
+   * - 0x0
+     - 2
+     - speculate_disable
+     - 0
+     - a predicated draw is never culled speculatively (release 1.1 and later)
    * - none
      - 
      - summary epoch, 2 bits
@@ -278,6 +284,11 @@ Writes to other addresses and other bits are ignored. The cull-affecting configu
 compare_greater and the summary epoch) is stamped on each request when it is accepted, and every slice
 tests that request under the stamped values. The spine keeps cull_enable and the tag; the compare
 direction and the epoch travel to the slices with the rest of the request.
+
+speculate_disable acts on draws, not on requests, and is ordered with them: every DRAW is decided under
+the value of the last CONFIG_WRITE to 0x0 accepted before it, and no write accepted after it changes its
+decision, whatever the backpressure on ``fe_``. A driver that writes 0x0 with bit 2 clear sees the
+behaviour of release 1.0, which ignores the bit.
 
 Front-end link (``fe_data``)
 ----------------------------
@@ -433,12 +444,15 @@ youngest query on bv in the retire queue, that is the youngest query on bv whose
 draw and that has not retired:
 
 * No such query: the visibility bit decides, 1 render, 0 cull (final).
-* Such a query with sequence number S: when any slot is open (QUERY_BEGIN seen, QUERY_END not yet seen)
-  or the table is full, the draw is rendered. Otherwise it is culled speculatively (kind 2, seq S) and
-  entered in the table tagged S.
+* Such a query with sequence number S: when any slot is open (QUERY_BEGIN seen, QUERY_END not yet seen),
+  the table is full or speculate_disable is 1, the draw is rendered and no table entry is written.
+  Otherwise it is culled speculatively (kind 2, seq S) and entered in the table tagged S.
 
-Whether a slot is open is judged at the draw's place in the command order: QUERY_BEGIN and QUERY_END
-commands accepted after the draw do not change its decision. A draw that is inside an open query is never
+Whether a slot is open, and the value of speculate_disable, are judged at the draw's place in the command
+order: QUERY_BEGIN, QUERY_END and CONFIG_WRITE commands accepted after the draw do not change its
+decision. Setting speculate_disable leaves the entries already in the table as they are, and each of them
+resolves at its query's retire with one release or one replay. A predicated draw without a match is
+decided by the visibility bit whatever the value of speculate_disable. A draw that is inside an open query is never
 culled speculatively, because a later replay would put its samples after that query's end beats. A draw
 is sent back for rendering (replayed) only when no query was open at its decision, and its replayed samples
 count toward no query: the depth-test units send the replayed draw's results with sample_valid low. A draw whose decision overlaps the retire of its query S takes that
@@ -506,6 +520,10 @@ Cases where requests meet
      - As in Summary clear.
    * - draw and the retire of its query
      - The draw takes the retire's result.
+   * - speculate_disable written while draws wait
+     - Each draw uses the value of the last CONFIG_WRITE to 0x0 accepted before it.
+   * - speculate_disable set while entries are in the table
+     - The entries resolve at their retire as before, one release or one replay each.
    * - two queries on one volume
      - A draw waits on the youngest; each retire resolves only its own entries.
    * - speculation table full

@@ -1100,3 +1100,55 @@ The stage fails, and writes no database, when any of these holds:
 
 The slice runs first, and its abstract feeds the top. The views are written from an SDC without a driving
 cell on the clock port, since the timing model would otherwise count that cell into every arc.
+
+Release 1.1: speculation disable
+--------------------------------
+
+Release 1.1 adds ``speculate_disable`` (configuration register 0x0, bit 2) as a functional ECO on release
+1.0's final top, the database after 1.0's own ECO stage. The frozen RTL, constraints and flow scripts are
+unchanged, so ``make`` still rebuilds release 1.0. The RTL and bench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
+``build/eco/src``, and ``make eco-synth`` synthesizes the patched RTL with the top's own settings.
+
+The bit acts on draws and follows the command order. ``ocu_cmd_decode`` writes it when a CONFIG_WRITE to
+0x0 leaves the port register, and stamps it on each draw as the draw leaves the port register, so a
+CONFIG_WRITE accepted after a waiting draw cannot reach that draw. The stamp travels with the draw through
+the waiting entry, the decode register and D1, and D1 ORs it into the open-slot flag that D2 loads. A
+draw under the bit is then decided as a draw inside an open query: rendered when it has a match, by its
+visibility bit when it has none, and by the retire's result when its query retires during the decision.
+The join stays away from the retire comparisons into ``d2_match``, which hold the top's worst setup path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - loads
+   * - ``speculate_disable``
+     - ``ocu_cmd_decode``
+     - bit 2 of a CONFIG_WRITE to 0x0 as it leaves the port register; 0 in reset
+   * - ``wait_speculate_disable``
+     - ``ocu_cmd_decode``
+     - ``speculate_disable`` while the waiting entry is free
+   * - ``draw_speculate_disable``
+     - ``ocu_cmd_decode``
+     - the waiting entry's stamp or ``speculate_disable`` when the decode register loads
+   * - ``d1_speculate_disable``
+     - ``ocu_predicate``
+     - ``draw_speculate_disable`` with the draw into D1
+
+The netlist edit (``eco/speculate_disable.tcl``, ``make eco-top``) adds these four registers as SDFH scan
+flops, one in each of the spine's four chains after the nearest chain flop whose output feeds the next
+scan input directly, which keeps the chains balanced to one flop. Each takes the clock leaf of the
+release 1.0 register next to it in function, and the smallest scan-enable net within 10 um. Thirteen
+gates make their next states and the new open-slot term from nets that the 1.0 netlist already has. The
+edit is checked by the sign-off command's equivalence check against the synthesized patched RTL.
+
+The new cells are legalized with every other cell locked. Hold, setup and slew are repaired on the
+release 1.0 sign-off run's extraction, with placement estimates under the new nets, and only where the
+figures show a miss. The nets whose pins changed, and every net of a new or moved cell, are routed
+again, and every other wire is held. Fill then goes back into the gaps, and slack on the layout's own
+extraction must be met at SS and FF. The ECO's sign-off configuration (``signoff/ocu_cluster_eco.toml``)
+includes the locked limits of the top and has a [frozen] table that starts at release 1.0's final top,
+with the ports, pins, pin order and outline kept, and bounds on the cells added and moved and the nets
+routed again.
