@@ -23,7 +23,7 @@ help:
 	@echo "all:   signoff (both levels from the sources, the sign-off command in full, the own checks)"
 	@echo "views: handoff handoff-files handoff-manifest-fault (both levels' final views in build/handoff, HANDOFF_FLOW for another run)"
 	@echo "model: model model-seeds"
-	@echo "1.1:   eco-sources eco-synth eco-top eco-gds eco-checks (the functional ECO on release 1.0's final top)"
+	@echo "1.1:   eco-sources eco-synth eco-top eco-gds eco-images eco-checks eco-handoff (the functional ECO on release 1.0's final top)"
 
 # flow settings
 
@@ -542,7 +542,7 @@ ECO_HOLD_MARGIN ?= 4
 eco-top: eco-synth cluster-gds
 	$(STAGE) $(ECO)/final.odb $(ECO)/eco.log \
 	  $(ECO_START) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(SLICE_VIEWS) $(CLUSTER_SDC) \
-	  flow/libraries.tcl flow/stage_report.tcl eco/speculate_disable.tcl eco/route.tcl -- \
+	  flow/libraries.tcl flow/stage_report.tcl eco/speculate_disable.tcl eco/route.tcl eco/route_round.tcl eco/region_check.tcl -- \
 	  $(call tcl_stage,ocu_cluster_eco,$(CLUSTER_ROUTE) ECO_START=$(ECO_START) ECO_PARASITICS=$(ECO_PARASITICS) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco/speculate_disable.tcl)
 
@@ -553,6 +553,17 @@ eco-gds: eco-top slice-gds
 	    env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ocu_cluster -rd in_def=$(ECO)/final.def \
 	      -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO)/klayout.lyt \
 	      -rd out_file=$(ECO)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
+
+# the changed top under its power straps (M8, V8, M9 and the outline layers left out), as committed in runs/
+.PHONY: eco-images
+eco-images: eco-gds
+	mkdir -p build/images
+	$(PYTHON_EXE) flow/gds_image.py $(ECO)/final.gds build/images/ocu_cluster_eco_final.png 500 80,85,88,90,97,98,100,235
+
+# release 1.1's hand-off: the slice as in release 1.0, and the changed top
+.PHONY: eco-handoff
+eco-handoff: eco-gds
+	$(MAKE) --no-print-directory handoff HANDOFF_CLUSTER_DB=$(ECO)/final.odb HANDOFF_CLUSTER_GDS=$(ECO)/final.gds
 
 # the project's own checks on the changed top, in folders of their own
 ECO_MEASURE := build/measure_eco

@@ -334,3 +334,65 @@ not exist yet is marked planned.
 The first revision of the rule allowed two waiting commands, while the registered ``cmd_ready`` lets a
 third into the command port register. The ``predicate`` run failed on that case until the specification
 was corrected to three.
+
+Release 1.1
+-----------
+
+The change of release 1.1 (*Design plan*, section Release 1.1) was reviewed against the requirements,
+the plan's section on it, the specification and the RTL that it touches. Findings E1 to E5 were fixed in
+the plan or the specification as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - CONFIG_WRITE(0x0, bit 2 set), DRAW D predicated on a volume with an ended query, CONFIG_WRITE(0x0,
+       bit 2 clear), with ``fe_ready`` low. D waits in the decode register while the second write, which
+       acts when accepted, goes ahead of it. D is culled speculatively and replayed later although
+       speculation was off around it.
+     - The bit follows the command order: every DRAW uses the last write to 0x0 accepted before it. It is
+       written as the CONFIG_WRITE leaves the port register, stamped on each draw as it leaves the port
+       register, and carried through the waiting entry, the decode register and D1.
+     - * ``+test=speculate``, part order: writes and draws with ``fe_ready`` low, each draw position
+         around the writes
+       * ``+test=random_config``, bit 2 written at random
+   * - E2
+     - high
+     - Every ECO attempt on the routed top with new or resized cells added layout markers (127, 20 and 31
+       new), and only the threshold swap in place ever passed the stage. A functional ECO adds flops,
+       scan links and new loads on the scan enable, the reset and the clock.
+     - The route path with new cells must pass on the release 1.0 database before the change goes in,
+       and the stage judges slack against the sign-off limits, not against its start.
+     - * ``make eco-top``, ECO run record with the markers before and after
+       * sign-off routing and DRC on the changed top
+   * - E3
+     - medium
+     - An enable with reset 1 breaks existing software: a release 1.0 driver that writes 0x1 to 0x0
+       clears bit 2 and loses speculation silently, and the 1.0 bench writes 0x3 and expects kind 2
+       afterwards.
+     - The bit is ``speculate_disable``, reset 0.
+     - * the release 1.0 bench, unchanged, on the patched RTL (extra bench of the changed top's sign-off
+         configuration)
+       * ``+test=speculate``, parts reset and workload
+   * - E4
+     - medium
+     - The decode register keeps two bits of the register value, so the bit needs a flop of its own
+       besides the stamps, and the chains are balanced to one flop: two new flops on one chain fail
+       the check.
+     - The four new registers are named and go one into each of the spine's four chains.
+     - * ``make eco-checks``: floorplan and scan check and scan shift simulation on the changed top
+   * - E5
+     - low
+     - The routed top (before the ECO stage) has setup -24.7 ps at SS. The +15.9 ps figure exists only
+       after release 1.0's threshold swap, and a [frozen] start there would count the swap as a 1.1
+       change.
+     - The ECO and its [frozen] table start at release 1.0's final top database.
+     - * frozen check of the changed top's sign-off run
+

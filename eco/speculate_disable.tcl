@@ -5,6 +5,7 @@ set design $::env(FLOW_DESIGN)
 set build $::env(FLOW_BUILD)/$design
 set reports $build/reports
 file mkdir $reports
+file delete -force $build/final.odb.pending
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,6 +21,33 @@ proc inst {name} {
 proc pin_net {name pin} {
   return [[[inst $name] findITerm $pin] getNet]
 }
+
+# Fill comes back after routing. The incremental global route starts before the edit, so that it
+# gives guides to every net that the edit and the repair build or change. It and the repair's trial
+# moves can drop the wires of nets that end up unchanged, so every wire is set aside until the changed
+# nets are known.
+set filled 0
+foreach cell [$block getInsts] {
+  if {[string match FILLER* [[$cell getMaster] getName]]} {
+    incr filled
+  }
+}
+remove_fillers
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set top_layer [lindex [split $::env(FLOW_LAYERS) -] 1]
+set_routing_layers -signal $::env(FLOW_LAYERS) -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(FLOW_LAYERS) 0.25
+set saved_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set saved_wires [$net getName] $wire
+  }
+}
+global_route -start_incremental
 
 # the driver of a net, which must be of the kind given
 proc driver {net kind} {
@@ -264,14 +292,7 @@ foreach new [list $disable_flop $wait_flop $head_flop $d1_flop] {
   dict unset chains $best_chain
 }
 
-# placement: fill comes back after routing, and only the new cells move
-set filled 0
-foreach cell [$block getInsts] {
-  if {[string match FILLER* [[$cell getMaster] getName]]} {
-    incr filled
-  }
-}
-remove_fillers
+# placement: only the new cells move
 set locked {}
 foreach cell [$block getInsts] {
   if {[dict exists $start_cells [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
@@ -287,8 +308,6 @@ check_placement -verbose
 
 # Timing on the sign-off run's extraction of the start, with placement estimates under the new
 # nets: the estimate comes first and the SPEF is read over it.
-source $platform/setRC.tcl
-set_dont_use $::env(DONT_USE)
 proc read_timing {} {
   foreach corner $::corners {
     read_spef -corner $corner $::env(ECO_PARASITICS)/[string toupper $corner].spef
@@ -334,20 +353,7 @@ report_checks -path_delay min -scenes ff -through [get_pins -of_objects [get_cel
 report_checks -path_delay max -scenes ss -through [get_pins -of_objects [get_cells $new_cells]] \
   -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_new_setup_ss.rpt
 
-# The repair's trial moves and the incremental global route can drop the wires of nets that end up
-# unchanged, so every wire is set aside until the changed nets are known.
-set saved_wires [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $wire detach
-    dict set saved_wires [$net getName] $wire
-  }
-}
-
 # Repair runs only for what the figures show, and adds hold buffers where it can.
-global_route -start_incremental
 if {[dict get $before slew] + [dict get $before capacitance] > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
@@ -435,7 +441,12 @@ dict for {name net} $changed {
 }
 
 source eco/route.tcl
-set routed [eco_route_changed [dict values $changed] $reports]
+set new_insts {}
+foreach name $added {
+  lappend new_insts [$block findInst $name]
+}
+set cleared [eco_clear_cells $new_insts $reports]
+set routed [eco_route_changed [dict values $changed] $reports $::env(ECO_START)]
 
 # fill, under the names that the filler placement gives every gap
 if {$filled > 0} {
@@ -448,11 +459,16 @@ if {$filled > 0} {
 }
 check_placement -verbose
 
+# The database is written before extraction, which drops the router's patches, and takes its name
+# only once the slack after the change is judged.
+write_db $build/final.odb.pending
+write_def $build/final.def
+
 # slack after the change, on the layout's own extraction, judged against zero
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/final.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $build/final.spef
 }
 set ::flow_scan_free 1
 set ::clock_tree_built 1
@@ -472,6 +488,7 @@ puts $summary "cells resized [llength $resized]: [lsort $resized]"
 puts $summary "cells moved [llength $moved]: [lsort $moved]"
 puts $summary "cells removed $removed"
 puts $summary "nets routed [dict size $changed]: [lsort [dict keys $changed]]"
+puts $summary "cells moved clear of held wires: $cleared"
 puts $summary "routing: $routed"
 puts $summary "before repair: [format_figures $before]"
 puts $summary "after: [format_figures $after]"
@@ -491,5 +508,4 @@ if {[dict get $after slew] + [dict get $after capacitance] > 0} {
 if {[llength $misses] > 0} {
   error "eco: the changed top misses [join $misses {, }]"
 }
-write_db $build/final.odb
-write_def $build/final.def
+file rename -force $build/final.odb.pending $build/final.odb
