@@ -505,6 +505,9 @@ ci:
 ci-function:
 	signoff run signoff/ocu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice
 	signoff run signoff/ocu_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/ocu_cluster_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster_eco
+	signoff run signoff/ocu_cluster_eco_bench_1_0.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster_eco_bench_1_0
 
 ci-early: slice-place cluster-place
 	signoff run signoff/ocu_slice.toml --early $(SLICE)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice.early
@@ -596,6 +599,8 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory eco-gds || { echo "make signoff: the ECO stage failed"; status=1; }; \
 	signoff run signoff/ocu_cluster_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ocu_cluster_eco || status=1; \
+	signoff run signoff/ocu_cluster_eco_bench_1_0.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_BUILD)/ocu_cluster_eco_bench_1_0 || status=1; \
 	$(MAKE) --no-print-directory eco-checks || { echo "make signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 

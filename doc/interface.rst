@@ -288,7 +288,8 @@ direction and the epoch travel to the slices with the rest of the request.
 speculate_disable acts on draws, not on requests, and is ordered with them: every DRAW is decided under
 the value of the last CONFIG_WRITE to 0x0 accepted before it, and no write accepted after it changes its
 decision, whatever the backpressure on ``fe_``. A driver that writes 0x0 with bit 2 clear sees the
-behaviour of release 1.0, which ignores the bit.
+behaviour of release 1.0, which ignores the bit. A driver that wrote bit 2 with any other value, which
+release 1.0 allowed, turns speculation off.
 
 Front-end link (``fe_data``)
 ----------------------------

@@ -270,15 +270,24 @@ foreach chain {0 1 2 3} {
   puts "eco: spine chain $chain has [llength $flops] flops and ends at [$end getName]"
 }
 
-# Each new register joins a chain of its own, after the nearest flop of that chain whose QN feeds
-# the next SI directly. A scan buffer in between may also drive functional loads.
+# Each new register joins a chain of its own, after a flop of that chain whose QN feeds the next SI
+# directly, since a scan buffer in between may also drive functional loads. A flop on the same clock
+# leaf goes first, because the scan link then has no skew to hold against, then the nearest.
+proc clock_distance {cell new} {
+  return [expr {[[$cell findITerm CLK] getNet] ne [[$new findITerm CLK] getNet]}]
+}
+
 foreach new [list $disable_flop $wait_flop $head_flop $d1_flop] {
   set best ""
+  set best_score ""
   dict for {chain flops} $chains {
     foreach cell [lrange $flops 0 end-1] {
       if {[scan_link [[$cell findITerm QN] getNet]] eq ""} continue
-      if {$best eq "" || [distance $cell $new] < [distance $best $new]} {
+      set score [list [clock_distance $cell $new] [distance $cell $new]]
+      if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
+          ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
         set best $cell
+        set best_score $score
         set best_chain $chain
       }
     }
@@ -288,7 +297,8 @@ foreach new [list $disable_flop $wait_flop $head_flop $d1_flop] {
   $link disconnect
   $link connect [[$new findITerm QN] getNet]
   [$new findITerm SI] connect $chain_net
-  puts "eco: [$new getName] joins chain $best_chain after [$best getName]"
+  puts "eco: [$new getName] joins chain $best_chain after [$best getName]\
+    ([lindex {"the same clock leaf" "another clock leaf"} [lindex $best_score 0]])"
   dict unset chains $best_chain
 }
 
@@ -362,6 +372,18 @@ if {min([dict get $before ss hold], [dict get $before ff hold]) < $::env(ECO_HOL
 }
 if {min([dict get $before ss setup], [dict get $before ff setup]) < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
+}
+
+# Hold repair can stop short of its margin (RSZ-0064). A buffer before the load pin of each endpoint
+# still under the margin at FF mends it.
+for {set mend 1} {$mend <= 8} {incr mend} {
+  if {1e12 * [sta::worst_slack_scene ff min] >= $::env(ECO_HOLD_MARGIN)} break
+  set path [lindex [find_timing_paths -path_delay min -scenes ff -group_path_count 1] 0]
+  set pin [get_property $path endpoint]
+  puts [format "eco: hold buffer eco_hold_%d before %s, hold %.1f ps at FF" $mend [get_full_name $pin] \
+    [expr {1e12 * [sta::worst_slack_scene ff min]}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_$mend \
+    -net_name eco_hold_net_$mend
 }
 set repaired [timing_figures eco_repaired]
 puts "eco after repair: [format_figures $repaired]"

@@ -78,7 +78,8 @@ def bank_and_word(tile):
 # The model has no cycles. Transfers are applied in the order of acceptance, and retire() is called
 # only where every query whose end beats are in has retired, so no race that the specification leaves
 # free in time can occur inside it: a request sees every update and configuration write given before
-# it, and a command never waits.
+# it, and a command never waits. Draws and configuration writes are applied in command order, which
+# is the order that speculate_disable follows.
 class Cluster:
     def __init__(self, cluster_id=0):
         self.cluster_id = cluster_id
@@ -88,6 +89,7 @@ class Cluster:
         self.summary = [[NEUTRAL] * 2048 for _ in range(4)]
         self.cull_enable = 1
         self.compare_greater = 0
+        self.speculate_disable = 0
         self.epoch = 0
         self.count = [[0] * 64 for _ in range(4)]
         self.end_flag = [[False] * 64 for _ in range(4)]
@@ -164,6 +166,7 @@ class Cluster:
             if field(word, 35, 32) == 0:
                 self.cull_enable = field(word, 0, 0)
                 self.compare_greater = field(word, 1, 1)
+                self.speculate_disable = field(word, 2, 2)
         elif op == OP_SUMMARY_CLEAR:
             self.epoch = (self.epoch + 1) % 4
             self.summary = [[NEUTRAL] * 2048 for _ in range(4)]
@@ -182,7 +185,7 @@ class Cluster:
         if youngest is None:
             kind = KIND_RENDER if self.visible[bv] else KIND_CULL
             return fe_word(kind, 0, bv, draw_id)
-        if self.open_slots or len(self.table) >= 16:
+        if self.open_slots or len(self.table) >= 16 or self.speculate_disable:
             return fe_word(KIND_RENDER, 0, bv, draw_id)
         seq = youngest[2]
         self.table.append((draw_id, bv, seq))
@@ -239,6 +242,22 @@ def self_test():
     results, replays = model.retire()
     assert [field(r, 47, 6) for r in results] == [0, 5]
     assert replays == [fe_word(KIND_REPLAY, 1, 7, 9)]
+    model.command(begin_command(2))
+    model.command(end_command(2, 8))
+    assert field(model.command(draw_command(10, 8, 1))[0], 31, 24) == (KIND_SPECULATIVE << 6) | 2
+    model.command(config_command(0, 0x5))
+    assert model.command(draw_command(11, 8, 1)) == [fe_word(KIND_RENDER, 0, 8, 11)]
+    assert model.command(draw_command(12, 7, 1)) == [fe_word(KIND_RENDER, 0, 7, 12)]
+    model.command(config_command(0, 0x1))
+    assert field(model.command(draw_command(13, 8, 1))[0], 31, 30) == KIND_SPECULATIVE
+    model.command(config_command(0, 0x4))
+    for k in range(4):
+        model.beat(k, beat_word(samples=(2, 1 if k == 3 else 0, True)))
+    results, replays = model.retire()
+    assert [field(r, 47, 6) for r in results] == [1]
+    assert replays == [fe_word(KIND_REPLAY, 2, 8, 10), fe_word(KIND_REPLAY, 2, 8, 13)]
+    model.reset()
+    assert model.speculate_disable == 0
     model.command(begin_command(2))
     model.command(end_command(2, 8))
     try:

@@ -44,13 +44,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
 
-# The release 1.0 bench, unchanged, on the patched RTL.
-[[extra_bench]]
-top = "ocu_tb"
-files = ["tb/ocu_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=random +seed=1", "+test=random_stall +seed=2 +cluster=1", "+test=random_config +seed=3 +cluster=3", "+test=reset +seed=4 +cluster=2", "+test=cluster +seed=5", "+test=meet +seed=6", "+test=review +seed=7", "+test=predicate +seed=8", "+test=backpressure +seed=9", "+test=vectors", "+test=random +seed=10 +cluster=2"]
-
 # The count-carry test loads counter words into the register-file models, which the design's own
 # bench may not do because it also runs on the netlists. It is built from the same file with
 # COUNT_PRELOAD defined.
