@@ -214,6 +214,17 @@ is left free.
      - 0
      - 0 (router and decks)
      - 1,951.3 / 4,790.4
+   * - ECO route, stand-in run 6
+     - after 10b4c8c
+     - ocu_cluster
+     - a stand-in edit of 14 cells: 31 changed nets routed in 2 rounds, every other wire held, fill
+       placed again
+     - not measured
+     - not measured
+     - not measured
+     - 
+     - 0 new router markers in the changed region; sign-off routing and drc pass
+     - 
 
 .. toctree::
 
@@ -224,6 +235,7 @@ is left free.
    slice_routing
    full_pass
    eco_stage
+   eco_route
    measure_tables_t4
    power_grid
    signoff_e2e
