@@ -557,11 +557,11 @@ eco-gds: eco-top slice-gds
 	      -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO)/klayout.lyt \
 	      -rd out_file=$(ECO)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
 
-# the changed top under its power straps (M8, V8, M9 and the outline layers left out), as committed in runs/
+# the changed top below M7 (V6 to M9, which carry the straps, and the outline layers left out), as committed in runs/
 .PHONY: eco-images
 eco-images: eco-gds
 	mkdir -p build/images
-	$(PYTHON_EXE) flow/gds_image.py $(ECO)/final.gds build/images/ocu_cluster_eco_final.png 500 80,85,88,90,97,98,100,235
+	$(PYTHON_EXE) flow/gds_image.py $(ECO)/final.gds build/images/ocu_cluster_eco_final.png 500 65,70,75,80,85,88,90,97,98,100,235
 
 # release 1.1's hand-off: the slice as in release 1.0, and the changed top
 .PHONY: eco-handoff

@@ -340,7 +340,7 @@ Release 1.1
 
 The change of release 1.1 (*Design plan*, section Release 1.1) was reviewed against the requirements,
 the plan's section on it, the specification and the RTL that it touches. Findings E1 to E5 were fixed in
-the plan or the specification as stated.
+the plan or the specification as stated. E6 came from running the release 1.0 bench on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +378,8 @@ the plan or the specification as stated.
        clears bit 2 and loses speculation silently, and the 1.0 bench writes 0x3 and expects kind 2
        afterwards.
      - The bit is ``speculate_disable``, reset 0.
-     - * the release 1.0 bench, unchanged, on the patched RTL (extra bench of the changed top's sign-off
-         configuration)
+     - * the release 1.0 bench, unchanged, on the patched RTL (configuration
+         ``ocu_cluster_eco_bench_1_0``): 5 of 12 runs pass, the other 7 are E6
        * ``+test=speculate``, parts reset and workload
    * - E4
      - medium
@@ -395,4 +395,14 @@ the plan or the specification as stated.
        change.
      - The ECO and its [frozen] table start at release 1.0's final top database.
      - * frozen check of the changed top's sign-off run
-
+   * - E6
+     - medium
+     - The release 1.0 bench writes random values to bits 31:2 of register 0x0, which release 1.0
+       ignores. On the patched RTL a write with bit 2 set turns speculation off, and 7 of the bench's 12
+       runs get kind 0 where they expect kind 2. A release 1.0 driver that writes bit 2 nonzero sees the
+       same change.
+     - The specification says that a driver that wrote bit 2 with any value but 0 turns speculation off.
+       The unchanged bench's 7 runs stay as listed misses. The patched bench keeps bit 2 clear in the
+       1.0 runs and writes it at random in ``random_config``.
+     - * configuration ``ocu_cluster_eco_bench_1_0``, the 7 runs listed in ``signoff/pending``
+       * ``+test=random_config``

@@ -1070,8 +1070,9 @@ its inputs changes.
      - ``make slice-route``, ``make cluster-route``
    * - ECO
      - at the top, slew, load and hold repair on the routed database and a route of the changed nets;
-       later, scripts on the frozen database, with any RTL or test change as a patch applied to a copy
-     - ``make cluster-eco``
+       release 1.1's functional change on the final top, with the RTL and bench changes as patches
+       applied to a copy
+     - ``make cluster-eco``; ``make eco-top`` and ``make eco-gds`` for release 1.1
    * - views
      - GDS, LEF, netlist, SPEF, SDC, and one Liberty per corner, each written in its own session
      - ``make slice-gds`` and ``make slice-handoff`` (the slice's views, from its routed database, which
@@ -1144,11 +1145,24 @@ release 1.0 register next to it in function, and the smallest scan-enable net wi
 gates make their next states and the new open-slot term from nets that the 1.0 netlist already has. The
 edit is checked by the sign-off command's equivalence check against the synthesized patched RTL.
 
-The new cells are legalized with every other cell locked. Hold, setup and slew are repaired on the
-release 1.0 sign-off run's extraction, with placement estimates under the new nets, and only where the
-figures show a miss. The nets whose pins changed, and every net of a new or moved cell, are routed
-again, and every other wire is held. Fill then goes back into the gaps, and slack on the layout's own
-extraction must be met at SS and FF. The ECO's sign-off configuration (``signoff/ocu_cluster_eco.toml``)
-includes the locked limits of the top and has a [frozen] table that starts at release 1.0's final top,
-with the ports, pins, pin order and outline kept, and bounds on the cells added and moved and the nets
-routed again.
+Fill is removed and the incremental global route starts before the edit, so that every net that the
+edit or the repair builds or changes gets guides. The new cells are legalized with every other cell
+locked. Hold, setup and slew are repaired on the release 1.0 sign-off run's extraction, with placement
+estimates under the new nets, and only where the figures show a miss. Hold repair can stop short of
+its 4 ps margin (RSZ-0064), so each endpoint still under the margin at FF then gets a buffer before its
+load pin. The nets whose pins changed, and every net of a new cell, lose their wires, and every other
+wire is held word for word. New cells with pin or obstruction shapes on M2 (the scan flops) are moved
+to the nearest site within 5 um that no held wire crosses, and the changed nets are routed with the held
+wires as obstructions, one routing session a round (*ECO route on the routed top*). The router's markers
+in the changed region must be those of release 1.0's final top. A new marker gets an obstruction on its
+layer, and the changed nets that it names are routed again, for at most four rounds. Fill then goes
+back into the gaps, and slack on the layout's own extraction must be met at SS and FF.
+
+The changed top's sign-off configuration (``signoff/ocu_cluster_eco.toml``) includes the locked limits
+of the top and runs the patched bench. Its [frozen] table starts at release 1.0's final top and keeps
+the ports, pins, pin order, outline and the placement of every release 1.0 cell, and its goals bound the
+cells added (25), resized, moved and removed (0) and the nets routed again (47), counted from the patch.
+The release 1.0 bench runs unchanged on the patched RTL in a configuration of its own
+(``signoff/ocu_cluster_eco_bench_1_0.toml``, design and bench only). ``make eco-checks`` runs the
+project's own checks on the changed top, and ``make eco-handoff`` writes its hand-off views with the
+slice's.

@@ -107,8 +107,79 @@ These are open besides:
   logic out of.
 - The skew and the SRAM figures rest on the SRAMs' typical-only Liberty and are estimates.
 
-Not run
--------
+Release mode
+------------
 
-The sign-off command's release mode (``signoff run --release``) was not run on this build, and no sign-off
-run judged the ECO stage's repair path with a route, since run R3 did not need one.
+The sign-off command's release mode was run later on a byte copy of run R3's build, from a working
+checkout whose release 1.0 sources, constraints, flow scripts and sign-off configurations are those of
+1594d1e. It gave the same verdicts as the run itself:
+
+::
+
+   SIGNOFF PASS ocu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ocu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+In release mode the mutant bars count the design's own bench alone, and both levels met them. No
+sign-off run judged the 1.0 ECO stage's repair path with a route, since run R3 did not need one.
+
+Release 1.1 (in progress)
+=========================
+
+Release 1.1 adds ``speculate_disable``, bit 2 of configuration register 0x0 (*Interface and behaviour*,
+sections Configuration registers and Predicated draws), as a functional ECO on release 1.0's final top.
+The frozen RTL, constraints and flow scripts of release 1.0 are unchanged, and ``make`` still rebuilds
+it. The change is the RTL and bench patches in ``eco/`` and the ECO stage on the final top (*Design
+plan*, section Release 1.1). The slices are untouched. ``make signoff`` builds release 1.0 as before,
+then the ECO, and runs ``signoff run`` on the slice, the release 1.0 top, the changed top
+(``ocu_cluster_eco``) and the release 1.0 bench on the patched RTL (``ocu_cluster_eco_bench_1_0``), and
+the project's own checks on both tops.
+
+Release 1.1 has no release run yet. The figures below come from trial 5 of the ECO stage on a copy of
+run R3's build (*Release 1.1 ECO on the final top*), with the stage's scripts as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 final top
+     - changed top (trial 5)
+   * - cells added / resized / moved / removed
+     -
+     - 20 / 0 / 0 / 0 (4 registers, 13 gates, 3 hold buffers)
+   * - nets routed again
+     -
+     - 41, every other wire held word for word
+   * - router markers in the changed region
+     - 158
+     - 158, none new
+   * - setup at SS / hold at FF, sign-off (ps)
+     - +15.9 / +10.0
+     - +15.9 / +5.1
+   * - setup at SS / hold at FF, flat (ps)
+     - +15.9 / +10.6
+     - +15.9 / +5.1
+   * - static drop, VDD / VSS
+     - 1.521% / 1.347%
+     - 1.521% / 1.347%
+   * - hold buffers / SLVT, top
+     - 6.46% / 18.51%
+     - 6.46% / 18.50%
+
+On trial 5 every check of the changed top's sign-off configuration passed except coverage and
+mutants, which stopped because the configuration then also ran the release 1.0 bench, and record,
+which had no row yet for the new configuration. Every own check passed on the changed top: flat timing
+with the slice budgets in all four placed contexts, the clock report, the cell shares, the reset and
+scan simulations and the floorplan and scan check.
+
+Listed and open:
+
+- Seven of the twelve runs of the release 1.0 bench fail on the patched RTL, and stand in
+  ``signoff/pending``. The bench writes random values to bits 31:2 of register 0x0, which release 1.0
+  ignores, so it turns speculation off in release 1.1. This is the behaviour that the amended
+  specification requires, and the review finding that the unchanged bench would pass (E3) did not hold
+  for these runs.
+- The hold slack at FF fell from +10.0 to +5.1 ps. The worst path is the new scan link from
+  ``d1_speculate_disable`` into ``occupied[23]``.
+- A release run from a clean clone, ``make handoff`` with the changed top's views
+  (``make eco-handoff``), and ``signoff run --release`` on the changed top from that run are still to
+  be made.

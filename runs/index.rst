@@ -225,6 +225,27 @@ is left free.
      - 
      - 0 new router markers in the changed region; sign-off routing and drc pass
      - 
+   * - release 1.1 ECO, trial 3
+     - 5f36f4b
+     - ocu_cluster_eco
+     - ECO stage on a copy of run R3's build: 19 cells added, 40 nets routed, no new router marker
+     - +15.9
+     - 0
+     - +2.0
+     - 
+     - 0 new in the changed region
+     - 
+   * - release 1.1 ECO, trial 5
+     - fc9f178
+     - ocu_cluster_eco
+     - ECO stage and sign-off on a copy of run R3's build: 20 cells added, 41 nets routed; every own
+       check passes
+     - +15.9 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 
+     - 0 new in the changed region; 0 (decks)
+     - 4,793.0
 
 .. toctree::
 
@@ -236,6 +257,7 @@ is left free.
    full_pass
    eco_stage
    eco_route
+   eco_release_1_1
    measure_tables_t4
    power_grid
    signoff_e2e

@@ -14,7 +14,32 @@ gds = "build/flow/ocu_cluster_eco/final.gds"
 
 [frozen]
 start = "build/flow/ocu_cluster/final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Bounds from the patch. It adds 4 registers and 13 gates, and hold repair may put a buffer on each
+# of the new registers' 4 data and 4 scan inputs. It builds 17 nets and changes the pins of at most
+# 22 (the CONFIG_WRITE next state, 4 address bits, the value bit, the reset, the waiting entry's valid,
+# the decode register's load, the open-slot flag, 4 clock leaves, 4 scan-enable nets and 4 scan
+# links), and each buffer adds a net. No cell of release 1.0 is resized, moved or removed.
+[[goal]]
+figure = "cells_added"
+max = 25
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 47
 
 [[macro]]
 name = "fakeram_256x64"

@@ -7,10 +7,12 @@ decides predicated draws, speculatively where the query is still in flight. The 
 levels: four mirrored copies of the slice partition `ocu_slice` (five SRAMs each) around the spine logic
 of the top `ocu_cluster`, 20 SRAMs in all.
 
-![routed cluster](runs/ocu_cluster_final.png)
+![routed cluster below M7](runs/ocu_cluster_eco_final.png)
 
-The routed cluster of release run R3, drawn from its GDS: the four slices around the spine, under the M8
-and M9 power straps that cover the die.
+The routed cluster of release 1.1's ECO trial 5 (release 1.0's final top with the change), drawn from its
+GDS with V6 to M9 left out: the cells and the signal routing on M1 to M6 of the four slices around the
+spine, with the slices' M5 and M6 straps. The top's own signals on M7 and the M7 to M9 power straps over
+the die are not drawn (`runs/ocu_cluster_final.png` shows the whole GDS of release run R3).
 
 The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`doc/interface.rst`), the
 *Design plan* with floorplan and clocking (`doc/plan.rst`), the *Design review* table and the
@@ -18,12 +20,22 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 
 ## Status
 
+Release 1.1, which adds `speculate_disable` (bit 2 of configuration register 0x0) as a functional ECO on
+release 1.0's final top, is in progress (*Release 1.1* in `doc/`). Its ECO stage, the patched
+bench and the sign-off configuration of the changed top exist and have run on a copy of release run
+R3's build (ECO trial 5, run record *Release 1.1 ECO on the final top*): the stage added 20 cells, routed 41 nets with every
+other wire held and added no router marker in the changed region; sign-off setup +15.9 ps at SS and hold
++5.1 ps at FF; every own check passed on the changed top. Seven runs of the unchanged release 1.0 bench
+fail on the patched RTL, as the amended specification requires, and stand in `signoff/pending` (*Design
+review*, E6). Release 1.1 has no release run from a clean clone yet, so it is not signed off.
+
 Release 1.0 is commit 1594d1e (*Release 1.0* in `doc/`). One `make signoff` from a clean clone of that
 commit (release run R3, runs/release_runs.rst) builds both levels from the RTL to GDS at 1.0 GHz and
 gives **SIGNOFF PASS ocu_slice** and **SIGNOFF PASS ocu_cluster**, and every one of the project's own
 checks passes: flat timing with the slice budgets in all four placed contexts, the flat clock report, the
-cell shares, the reset and scan simulations, and the floorplan and scan check. `signoff/pending` is
-empty. The RTL is frozen at commit a9961e2 (see *Design plan*, RTL freeze). Figures that rest on the
+cell shares, the reset and scan simulations, and the floorplan and scan check. Nothing of release 1.0
+stands in `signoff/pending`, and `signoff run --release` on a copy of run R3's build gave SIGNOFF PASS
+at both levels as well. The RTL is frozen at commit a9961e2 (see *Design plan*, RTL freeze). Figures that rest on the
 SRAMs' typical-only Liberty or power are estimates.
 
 The figures below come from release run R3 (commit 1594d1e), measured by `signoff run` and by the
@@ -76,9 +88,10 @@ and the depth-result port registers. The placed counts add the clock trees, the 
 slice, 4,247 in the spine) and the repeaters. No logic was added or removed to reach a size.
 
 Open:
-- the ECO stage's repair path with new or resized cells: on the routed top of run T4 its route added
-  layout markers (corner spacing to held wires) in every attempt, so a run that needs such a repair
-  stops there (run record *ECO stage on the routed top*). Swaps of threshold flavour in place pass;
+- release 1.0's own ECO stage (`make cluster-eco`, frozen) still has the repair path with new or resized
+  cells that added layout markers in every attempt on run T4's routed top. Release 1.1's ECO stage routes
+  with held wires as merged obstructions and moves new flops clear of them first, and added no marker
+  (run records *ECO route on the routed top* and *Release 1.1 ECO on the final top*);
 - global route on the top: repair_design can stop in its own legalisation (DPL-0036) on a repeater that
   it puts over a slice. No release run met it. The stage then legalises with a longer reach and runs
   the repair again; this path was seen in a partial run only (runs/signoff_e2e.rst);
@@ -95,8 +108,9 @@ with the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the function checks of both levels
-(`signoff run --only lock,design,bench,coverage,mutants`), the slice's flow through global placement
+The test command is `bash .ci/run`, which runs `make ci`: the function checks of both levels and of
+the changed top of release 1.1 (`signoff run --only lock,design,bench,coverage,mutants`), the release 1.0
+bench on the patched RTL (`--only lock,design,bench`), the slice's flow through global placement
 with its checks, the floorplan and scan check, the hand-off manifest's fault case, and `signoff run
 --early` on both placed levels. CI routes nothing. It sets `SLICE_VIEW_SOURCE=placed`, so the top is
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
@@ -108,11 +122,12 @@ this machine, from a clean clone of commit 1594d1e with an empty HOME while two 
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, `signoff run` in full on the slice and then on the top, and the project's own checks; fails if any of them fails |
+| `make signoff` | both levels from the sources to GDS, `signoff run` in full on the slice and then on the top, the project's own checks, then release 1.1's ECO, `signoff run` on the changed top and the release 1.0 bench on the patched RTL, and the own checks on the changed top; fails if any of them fails |
 | `make slice-handoff` | the slice from synthesis to its routed database, GDS and hand-off views (LEF, one Liberty per corner) |
 | `make cluster-gds` | the top from synthesis through clock tree, routing, the ECO stage and GDS, on the slice's views |
 | `make handoff` | both levels' database, GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode in `build/handoff`, with a manifest (`make handoff-files` alone builds them from existing final files) |
 | `make ci` | what CI runs, with the top on the placed slice's views |
+| `make eco-top`, `make eco-gds`, `make eco-checks`, `make eco-handoff` | release 1.1: the patched sources and their synthesis (`make eco-sources`, `make eco-synth`), the ECO stage on release 1.0's final top, its GDS, the own checks on the changed top, and the hand-off with the changed top |
 | `make model`, `make model-seeds` | the Murphi protocol models, and the planted faults that must fail them |
 | `make scan-sim`, `make scan-sim-fault` | the scan shift simulation of the final netlists through all 20 chains, and a broken chain that must fail it |
 | `make check-floorplan`, `make check-floorplan-fault` | the floorplan and scan check, and a turned bank that must fail it |
