@@ -165,11 +165,12 @@ run R3's build (*Release 1.1 ECO on the final top*), with the stage's scripts as
      - 6.46% / 18.51%
      - 6.46% / 18.50%
 
-On trial 5 every check of the changed top's sign-off configuration passed except coverage and
-mutants, which stopped because the configuration then also ran the release 1.0 bench, and record,
-which had no row yet for the new configuration. Every own check passed on the changed top: flat timing
-with the slice budgets in all four placed contexts, the clock report, the cell shares, the reset and
-scan simulations and the floorplan and scan check.
+On trial 5 the changed top's sign-off configuration, as committed, gave **SIGNOFF PASS
+ocu_cluster_eco** (30 checks passed; antenna, rebuilt, faults and record not applicable), with
+coverage at 100% of lines and branches and mutants at 93.3% and 95% by the patched bench alone. Every
+own check passed on the changed top: flat timing with the slice budgets in all four placed contexts,
+the clock report, the cell shares, the reset and scan simulations and the floorplan and scan check.
+This is a trial on a copy of run R3's build, not a release run.
 
 Listed and open:
 

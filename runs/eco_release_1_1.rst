@@ -157,6 +157,27 @@ own (``ocu_cluster_eco_bench_1_0``, design and bench only), its 7 failing runs a
 ``signoff/pending``, and the changed top's configuration runs the patched bench, which carries the
 same runs with bit 2 kept clear where release 1.0's expectations apply.
 
+With the configuration as committed (the patched bench alone, the [frozen] placement kept and the goals
+below), ``signoff run --record`` on the same layout gave:
+
+::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  coverage     3 of 3 items passed, 811 s
+           note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+           note: branches: 100.0% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 1195 s
+   PASS  mutants      2 of 2 items passed, 1258 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS ocu_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The two mutants that survive (``ocu_cull_in`` FIFO entry, ``ocu_summary_update`` pick enable) are
+release 1.0's survivors at the same draw, in unchanged slice logic (*Mutants and their survivors*). The
+release 1.0 bench on the patched RTL (``ocu_cluster_eco_bench_1_0``, design and bench only) passes 5 of
+its 12 runs, and the other 7 are open as listed.
+
 The [frozen] figures of the run were 20 cells added, 0 removed, 0 resized, 0 moved and 41 nets routed
 again, against the configuration's bounds of 25, 0, 0, 0 and 47, which come from the patch (the
 comments in the configuration give the count). Ports, pins, pin order, outline and the placement of
