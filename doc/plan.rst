@@ -1158,6 +1158,14 @@ in the changed region must be those of release 1.0's final top. A new marker get
 layer, and the changed nets that it names are routed again, for at most four rounds. Fill then goes
 back into the gaps, and slack on the layout's own extraction must be met at SS and FF.
 
+The patched bench keeps release 1.0's runs, with bit 2 of register 0x0 kept clear wherever release 1.0's
+expectations apply, and lets ``random_config`` write it at random. Its run ``+test=speculate`` takes the
+place of the second plain random run and holds the cases of the change: writes around waiting draws with
+``fe_ready`` low, the bit set and cleared around the retire of queries with entries in the table, writes
+in each cycle around a draw's decision and around a reset, and the workload with the bit set, which must
+keep the cull and sample rates and show no kind 2 or 3 verdict. Each of its parts fails on the release 1.0
+RTL.
+
 The changed top's sign-off configuration (``signoff/ocu_cluster_eco.toml``) includes the locked limits
 of the top and runs the patched bench. Its [frozen] table starts at release 1.0's final top and keeps
 the ports, pins, pin order, outline and the placement of every release 1.0 cell, and its goals bound the
