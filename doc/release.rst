@@ -170,7 +170,11 @@ ocu_cluster_eco** (30 checks passed; antenna, rebuilt, faults and record not app
 coverage at 100% of lines and branches and mutants at 93.3% and 95% by the patched bench alone. Every
 own check passed on the changed top: flat timing with the slice budgets in all four placed contexts,
 the clock report, the cell shares, the reset and scan simulations and the floorplan and scan check.
-This is a trial on a copy of run R3's build, not a release run.
+``signoff run --release`` on the same layout gave **SIGNOFF PASS ocu_cluster_eco: 31 passed** (record
+compared this time). The configuration of the release 1.0 bench on the patched RTL cannot be run in
+release mode, which runs every check, since it holds the bench only. ``make eco-handoff`` on the same
+build wrote the 24 views with the changed top in place of release 1.0's, and their manifest. This is a
+trial on a copy of run R3's build, not a release run.
 
 Listed and open:
 
@@ -181,6 +185,5 @@ Listed and open:
   for these runs.
 - The hold slack at FF fell from +10.0 to +5.1 ps. The worst path is the new scan link from
   ``d1_speculate_disable`` into ``occupied[23]``.
-- A release run from a clean clone, ``make handoff`` with the changed top's views
-  (``make eco-handoff``), and ``signoff run --release`` on the changed top from that run are still to
-  be made.
+- A release run from a clean clone, ``make eco-handoff`` on its build, and ``signoff run --release``
+  on the changed top from that run are still to be made.

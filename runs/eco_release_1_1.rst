@@ -178,6 +178,9 @@ release 1.0's survivors at the same draw, in unchanged slice logic (*Mutants and
 release 1.0 bench on the patched RTL (``ocu_cluster_eco_bench_1_0``, design and bench only) passes 5 of
 its 12 runs, and the other 7 are open as listed.
 
+``signoff run --release`` on the same layout, after the record was written, gave ``SIGNOFF PASS
+ocu_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults``.
+
 The [frozen] figures of the run were 20 cells added, 0 removed, 0 resized, 0 moved and 41 nets routed
 again, against the configuration's bounds of 25, 0, 0, 0 and 47, which come from the patch (the
 comments in the configuration give the count). Ports, pins, pin order, outline and the placement of
