@@ -302,19 +302,23 @@ foreach new [list $disable_flop $wait_flop $head_flop $d1_flop] {
   dict unset chains $best_chain
 }
 
-# placement: only the new cells move
-set locked {}
-foreach cell [$block getInsts] {
-  if {[dict exists $start_cells [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
-    $cell setPlacementStatus LOCKED
-    lappend locked $cell
+# legalisation in which only the cells that the start did not have move
+proc place_new_cells {} {
+  set locked {}
+  foreach cell [$::block getInsts] {
+    if {[dict exists $::start_cells [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
+      $cell setPlacementStatus LOCKED
+      lappend locked $cell
+    }
   }
+  detailed_placement
+  foreach cell $locked {
+    $cell setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach cell $locked {
-  $cell setPlacementStatus PLACED
-}
-check_placement -verbose
+
+place_new_cells
 
 # Timing on the sign-off run's extraction of the start, with placement estimates under the new
 # nets: the estimate comes first and the SPEF is read over it.
@@ -388,18 +392,7 @@ for {set mend 1} {$mend <= 8} {incr mend} {
 set repaired [timing_figures eco_repaired]
 puts "eco after repair: [format_figures $repaired]"
 
-set locked {}
-foreach cell [$block getInsts] {
-  if {[dict exists $start_cells [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
-    $cell setPlacementStatus LOCKED
-    lappend locked $cell
-  }
-}
-detailed_placement
-foreach cell $locked {
-  $cell setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells
 
 # What the change touched: new, resized and moved cells, and every net whose pins changed or that
 # has a pin on such a cell. Those nets lose their wires and are routed again. Every other wire is held.
