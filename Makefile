@@ -570,13 +570,14 @@ eco-handoff: eco-gds
 
 # the project's own checks on the changed top, in folders of their own
 ECO_MEASURE := build/measure_eco
+ECO_MEASURE_RUN ?= the run in $(ECO_MEASURE)
 ECO_SCAN := build/scan_eco
 
 eco-checks:
 	status=0; \
 	for check in flat-timing clock-report measure-tables cell-shares; do \
 	  $(MAKE) --no-print-directory $$check MEASURE=$(ECO_MEASURE) MEASURE_CLUSTER_DB=$(ECO)/final.odb \
-	    MEASURE_RUN="$(MEASURE_RUN)" || { echo "make eco-checks: $$check failed"; status=1; }; \
+	    MEASURE_RUN="$(ECO_MEASURE_RUN)" || { echo "make eco-checks: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory reset-sim MEASURE=$(ECO_MEASURE) RESET_RTL="$(ECO_RTL)" || { echo "make eco-checks: reset-sim failed"; status=1; }; \
 	$(MAKE) --no-print-directory scan-sim SCAN=$(ECO_SCAN) SCAN_CLUSTER_DB=$(ECO)/final.odb || { echo "make eco-checks: scan-sim failed"; status=1; }; \

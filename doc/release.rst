@@ -176,6 +176,13 @@ release mode, which runs every check, since it holds the bench only. ``make eco-
 build wrote the 24 views with the changed top in place of release 1.0's, and their manifest. This is a
 trial on a copy of run R3's build, not a release run.
 
+``make signoff`` was then run once on that build at commit 89e807e, which found every release 1.0 stage
+up to date and ran the ECO stage again, because its script had changed: the same 20 cells, 41 nets and
+slack as trial 5. It ended with exit status 0 and gave SIGNOFF PASS for ``ocu_slice`` (29 checks),
+``ocu_cluster`` (30) and ``ocu_cluster_eco`` (31), the release 1.0 bench on the patched RTL open on its
+7 listed runs, and every own check passing on both tops. This shows the order of the steps of ``make
+signoff``. It is not a clean build.
+
 Listed and open:
 
 - Seven of the twelve runs of the release 1.0 bench fail on the patched RTL, and stand in

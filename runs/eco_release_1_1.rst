@@ -192,6 +192,11 @@ markers that release 1.0's run did not have and 5 fewer: 8 inside the four new S
 and M1.S.2, which the sampled windows of release 1.0 show about 5,000 times each), one M4.S.3 and one
 V1.S.4 on routed nets at (104.25, 223.34) and (97.79, 175.12) um.
 
+``make signoff`` on the same build at commit 89e807e ran the ECO stage again (its script had been
+refactored) with the same figures as trial 5, and gave SIGNOFF PASS for ``ocu_slice``, ``ocu_cluster``
+and ``ocu_cluster_eco`` (31 checks, record compared), the release 1.0 bench open on its 7 listed runs,
+every own check passing on both tops, and exit status 0. Every release 1.0 stage was up to date.
+
 Own checks
 ----------
 

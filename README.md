@@ -21,14 +21,15 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 ## Status
 
 Release 1.1, which adds `speculate_disable` (bit 2 of configuration register 0x0) as a functional ECO on
-release 1.0's final top, is in progress (*Release 1.1* in `doc/`). Its ECO stage, the patched
-bench and the sign-off configuration of the changed top exist and have run on a copy of release run
-R3's build (ECO trial 5, run record *Release 1.1 ECO on the final top*): the stage added 20 cells, routed 41 nets with every
-other wire held and added no router marker in the changed region; `signoff run` gave SIGNOFF PASS
+release 1.0's final top, is in progress (*Release 1.1* in `doc/`). Its ECO stage, the patched bench and
+the sign-off configuration of the changed top exist and have run on a copy of release run R3's build (ECO
+trial 5, run record *Release 1.1 ECO on the final top*): the stage added 20 cells, routed 41 nets with
+every other wire held and added no router marker in the changed region; `signoff run` gave SIGNOFF PASS
 ocu_cluster_eco (setup +15.9 ps at SS, hold +5.1 ps at FF), and every own check passed on the changed
-top. Seven runs of the unchanged release 1.0 bench
-fail on the patched RTL, as the amended specification requires, and stand in `signoff/pending` (*Design
-review*, E6). Release 1.1 has no release run from a clean clone yet, so it is not signed off.
+top. `make signoff` on that build ran every step in order and ended with exit status 0. Seven runs of the
+unchanged release 1.0 bench fail on the patched RTL, as the amended specification requires, and stand in
+`signoff/pending` (*Design review*, E6). Release 1.1 has no release run from a clean clone yet, so it is
+not signed off.
 
 Release 1.0 is commit 1594d1e (*Release 1.0* in `doc/`). One `make signoff` from a clean clone of that
 commit (release run R3, runs/release_runs.rst) builds both levels from the RTL to GDS at 1.0 GHz and
