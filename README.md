@@ -118,9 +118,9 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CI took 25.6 minutes on
-this machine, from a clean clone of commit 318e6da with an empty HOME while a sign-off run and a
-hand-off shared it. Before the function checks of release 1.1 were added it took 18.7 minutes on
+the view source changes, because their digests include the paths of the views. CI took 22.6 minutes on
+this machine, from a clean clone of commit 1ee2798 with an empty HOME and nothing else running (25.6
+minutes on 318e6da while a sign-off run and a hand-off shared the machine). Before the function checks of release 1.1 were added it took 18.7 minutes on
 1594d1e under a similar load and 15.2 minutes on 83c8053 with the machine to itself.
 
 | command | what it does |
