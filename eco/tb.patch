@@ -203,10 +203,107 @@
          w_clear = 4;
          pm_greater = 500;
          pm_enable = 800;
-@@ -2940,6 +2984,469 @@
+@@ -2888,6 +2932,7 @@
+     wait_cycles(600);
+     drain();
+     slice_backpressure();
++    held_query_commands();
+   endtask
+ 
+   // a 16 x 8 request at an odd local column needs a second bank cycle in every slice
+@@ -2940,6 +2985,558 @@
      drain();
    endtask
  
++  // query commands behind a held command
++  int held_ids [$];
++
++  function automatic void push_held_draw();
++    held_ids.push_back(push_draw(urand(1024), 1'b0));
++  endfunction
++
++  // Every command taken and cmd_ready low: the last one stands in the port register and the one before
++  // it in the waiting entry. This needs the third command to be taken before cmd_ready falls, which the
++  // interface allows and the back-to-back offers here give.
++  function automatic bit path_full();
++    return !cmd_busy && cmd_queue.size() == 0 && !cmd_ready;
++  endfunction
++
++  function automatic void check_held(int verdicts, string what);
++    foreach (held_ids[i])
++      expect_kind(held_ids[i], 0, what);
++    if (n_fe - n_replays - verdicts != held_ids.size())
++      fail($sformatf("%s: %0d draw verdicts on fe_ for %0d draws", what, n_fe - n_replays - verdicts, held_ids.size()));
++    held_ids.delete();
++  endfunction
++
++  // A QUERY_BEGIN or QUERY_END that waits behind a held command gives no verdict on fe_ when it goes
++  // on. The hold is lifted for good, not for one cycle, so that fe_ has room for a draw in the cycle in
++  // which the query command leaves. The number of draws ahead of it grows until it is seen waiting.
++  task automatic held_query_commands();
++    directed_defaults();
++
++    // behind a draw on a held fe_
++    for (int ended = 0; ended < 2; ended++) begin
++      string command = ended != 0 ? "QUERY_END" : "QUERY_BEGIN";
++      int reached = 0;
++      for (int lead = 1; lead <= 16 && reached == 0; lead++) begin
++        int slot = 40 + lead;
++        int verdicts;
++        string what = $sformatf("%s behind %0d draws on a held fe_", command, lead);
++        if (ended != 0)
++          cmd_queue.push_back(cmd_begin(slot));
++        wait_quiet(300);
++        verdicts = n_fe - n_replays;
++        fe_force = 0;
++        repeat (lead)
++          push_held_draw();
++        cmd_queue.push_back(ended != 0 ? cmd_end(slot, 200 + lead) : cmd_begin(slot));
++        push_held_draw();
++        wait_cycles(30);
++        if (path_full()) begin
++          reached++;
++          note($sformatf("%s stands in the waiting entry", what));
++        end
++        fe_force = 1;
++        wait_quiet(300);
++        check_held(verdicts, what);
++        if (ended == 0)
++          cmd_queue.push_back(cmd_end(slot, 200 + lead));
++        push_end_beats(slot, lead % 3);
++        wait_settled(500);
++      end
++      if (reached == 0)
++        fail($sformatf("no %s stood in the waiting entry behind a draw on a held fe_", command));
++    end
++
++    // Behind a QUERY_END that waits for a full retire queue, with fe_ free. The two QUERY_END commands
++    // are for slots that are not open, so the queue holds them once the first two queries retire.
++    begin
++      string what = "QUERY_END behind a QUERY_END that waits for a full retire queue";
++      int verdicts = n_fe - n_replays;
++      for (int s = 0; s < 64; s++) begin
++        cmd_queue.push_back(cmd_begin(s));
++        cmd_queue.push_back(cmd_end(s, 300 + s));
++      end
++      wait_commands(n_commands + 128, 400, what);
++      cmd_queue.push_back(cmd_end(0, 400));
++      cmd_queue.push_back(cmd_end(1, 401));
++      push_held_draw();
++      wait_cycles(30);
++      if (!path_full())
++        fail($sformatf("%s: the commands behind it did not wait", what));
++      for (int s = 0; s < 64; s++)
++        push_end_beats(s, s % 3);
++      wait_results(n_qr + 64, 1000);
++      push_end_beats(0, 1);
++      push_end_beats(1, 0);
++      wait_settled(500);
++      check_held(verdicts, what);
++    end
++    drain();
++  endtask
++
 +  // speculate_disable
 +  localparam int HIDDEN_BV = 900;
 +  localparam int SHOWN_BV = 901;
@@ -673,7 +770,7 @@
  `ifdef COUNT_PRELOAD
    localparam int CARRY_SLOTS = 33;
  
-@@ -3106,7 +3613,11 @@
+@@ -3106,7 +3703,11 @@
        watch_tile = -1;
      if (!$value$plusargs("trace_to=%d", trace_to))
        trace_to = -2;
@@ -686,7 +783,7 @@
      errors = 0;
      rising_seen = 1'b0;
      cycle = 1;
-@@ -3120,17 +3631,7 @@
+@@ -3120,17 +3721,7 @@
      end
      for (int k = 0; k < 4; k++)
        n_link_beats[k] = 0;
@@ -705,7 +802,7 @@
      vrd_hold = 0;
      fe_hold = 0;
      qr_hold = 0;
-@@ -3144,6 +3645,9 @@
+@@ -3144,6 +3735,9 @@
      n_updates = 0;
      n_culls = 0;
      n_speculative = 0;
@@ -715,7 +812,7 @@
      region_x = 16 * urand(4);
      region_y = 8 * urand(4);
      started = 1'b0;
-@@ -3201,6 +3705,7 @@
+@@ -3201,6 +3795,7 @@
        "review": test_review();
        "predicate": test_predicate();
        "backpressure": test_backpressure();

@@ -144,3 +144,48 @@ Survivors
 Not checked: the slice 3 and cluster 7 arguments rest on a reading of the RTL's credit loop, stall rule
 and sweep, and no proof of them was run. ``signoff run --only bench`` runs the design's own bench alone,
 so the ``count_carry`` run was seen to pass only in the coverage and mutant checks.
+
+Release 1.1: a query command in the waiting entry
+-------------------------------------------------
+
+A mutant run on the patched RTL at another draw than the configuration's reported a survivor in
+``ocu_cmd_decode``: ``wait_draw`` stuck at 1 in ``if (head_free)``, the hold path of the waiting entry's
+draw flag (line 159 of release 1.0's RTL, which has the same survivor). The mutant sets ``wait_draw``
+whenever the waiting entry is taken and the decode register is stalled, so a QUERY_BEGIN or QUERY_END
+that waits more than one cycle behind a held command leaves the decode register as a draw as well. If
+``fe_`` has room in that cycle, the phantom draw gives an extra verdict. The bench never lifted a hold
+on ``fe_`` for longer than a cycle while a query command waited, so the phantom draw was always dropped.
+
+``test_backpressure`` of the patched bench now ends with ``held_query_commands``. Unpredicated draws are
+offered on a held ``fe_``, then a QUERY_BEGIN (or a QUERY_END for a slot opened before the hold), then one
+more draw, and the number of draws grows until every command is taken and ``cmd_ready`` is low (11
+draws). ``fe_ready`` is then raised for good. A third case holds a QUERY_END behind a full retire queue
+with ``fe_`` free and puts a second QUERY_END behind it. Each case checks every draw's kind and that the
+number of draw verdicts on ``fe_`` equals the number of draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+test=backpressure +seed=9``
+     - bench before
+     - bench with ``held_query_commands``
+   * - patched RTL
+     - BENCH PASS, 4,602 cycles
+     - BENCH PASS, 7,246 cycles
+   * - patched RTL with the mutant, made by hand
+     - BENCH PASS
+     - BENCH FAIL, 10 errors
+
+::
+
+   BENCH FAIL cycle 5428: QUERY_BEGIN behind 11 draws on a held fe_: 13 draw verdicts on fe_ for 12 draws
+   BENCH FAIL cycle 6276: QUERY_END behind 11 draws on a held fe_: 13 draw verdicts on fe_ for 12 draws
+   BENCH FAIL cycle 7674: QUERY_END behind a QUERY_END that waits for a full retire queue: 2 draw verdicts on fe_ for 1 draws
+
+The hand-made copy was proved equal to the mutant at Yosys's process cell by an equivalence check in
+Yosys. With the new part every run of the patched bench passes, and ``signoff run --only
+design,coverage,mutants`` on the changed top's configuration gave 100% of lines and branches and the
+same survivors at the configured draw (7 and 94). The case that puts a command in the waiting entry needs
+the third command to be taken before ``cmd_ready`` falls, which the interface allows but does not
+require, and the part fails loudly if that stops happening. Gatesim with the new part ran only in the
+release run, and the release 1.0 bench, which is frozen, still lets this mutant through.
