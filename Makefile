@@ -371,11 +371,13 @@ CLUSTER_ECO_SPEF := $(if $(CLUSTER_ECO_PARASITICS),$(CLUSTER_ECO_PARASITICS)/SS.
 
 cluster-eco: cluster-route
 	$(STAGE) $(CLUSTER)/9_eco.odb $(CLUSTER)/9_eco.log \
-	  $(CLUSTER)/9_route.odb $(CLUSTER_ECO_SPEF) $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl flow/layout_check.tcl -- \
+	  $(CLUSTER)/9_route.odb $(CLUSTER_ECO_SPEF) $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl flow/layout_check.tcl \
+	  eco/route.tcl eco/route_round.tcl eco/region_check.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) FLOW_ECO_PARASITICS=$(CLUSTER_ECO_PARASITICS),flow/eco.tcl)
 
 # The ECO stage stops the chain when its repair leaves layout markers that the routed database did not
-# have, as on the routed top of the first full pass (ECO stage record).
+# have. Changed nets are routed by release 1.1's route procedure in eco/, since the stage's own route
+# beside held wires left such markers (ECO stage record).
 cluster-final: cluster-eco
 	$(STAGE) $(CLUSTER)/final.odb $(CLUSTER)/final.log \
 	  $(CLUSTER)/9_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \

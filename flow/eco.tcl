@@ -290,95 +290,6 @@ dict for {name wire} $saved_wires {
   $wire attach $net
 }
 
-# Held wires on M1 to M2 within 0.2 um of a pin of a changed net would block its access, so those
-# nets are routed again as well.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {$dbu / 5}]
-set bin [expr {5 * $dbu}]
-set bins [dict create]
-dict for {name net} $changed {
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    lassign $area x0 y0 x1 y1
-    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-        dict lappend bins $i,$j $area
-      }
-    }
-  }
-}
-set lower {M1 V1 M2}
-
-# every shape of a wire as {layer xmin ymin xmax ymax}, vias by their boxes
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $step]} {
-      set shape [$step cget -shape]
-      if {![$shape isVia]} {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc near_changed_pin {shape} {
-  lassign $shape layer x0 y0 x1 y1
-  if {[lsearch -exact $::lower [$layer getName]] < 0} {
-    return 0
-  }
-  for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
-    for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
-      if {![dict exists $::bins $i,$j]} continue
-      foreach area [dict get $::bins $i,$j] {
-        lassign $area u0 v0 u1 v1
-        if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set neighbours 0
-set held [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set shapes [wire_shapes $wire]
-  set near 0
-  foreach shape $shapes {
-    if {[near_changed_pin $shape]} {
-      set near 1
-      break
-    }
-  }
-  if {$near} {
-    dict set changed [$net getName] $net
-    incr neighbours
-  } else {
-    dict set held [$net getName] [list $net $wire $shapes]
-  }
-}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -386,115 +297,24 @@ dict for {name net} $changed {
   }
 }
 puts "eco: $added cells added, $resized resized or moved, $swapped swapped in place with the same shapes,\
-  [dict size $changed] nets to route ($neighbours of them beside a pin of a changed net)"
+  [dict size $changed] nets to route"
 
-# The detailed router works on every net that has guides or wires, which takes as long as the first
-# route. Held nets therefore lend their wires to obstructions and lose their guides for the route,
-# and get both back after it. Guides are saved so that a held net can still be routed again.
-proc hold {name} {
-  lassign [dict get $::held $name] net wire shapes
-  set obstructions {}
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    lappend obstructions [odb::dbObstruction_create $::block $layer $x0 $y0 $x1 $y1]
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
-      [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  $net clearGuides
-  $wire detach
-  dict set ::held $name [list $net $wire $obstructions $guides]
-}
-
-proc release {name} {
-  lassign [dict get $::held $name] net wire obstructions guides
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $wire attach $net
-  foreach saved $guides {
-    lassign $saved layer via_layer x0 y0 x1 y1 congested term jumper
-    set rect [odb::Rect]
-    $rect init $x0 $y0 $x1 $y1
-    set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
-    $guide setIsConnectedToTerm $term
-    $guide setIsJumper $jumper
-  }
-  dict unset ::held $name
-}
-
-# a swap in place alone leaves nothing to route
+# Only the changed nets are routed, in rounds with every other wire held word for word (the route of
+# release 1.1's ECO). Routed in one session beside held wires, new cells left corner-spacing and
+# end-of-line markers against them.
 if {[dict size $changed] == 0} {
   puts "eco: no net to route"
 } else {
-  foreach name [dict keys $held] {
-    hold $name
-  }
-
-  # DRT-1231 (a pin without an access point) can stop the router on a net that the ECO did not touch.
-  # That net is released and loses its wires, and the route runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    set log $reports/9_eco_route_$attempt.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 5 \
-      -droute_end_iter 10 -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} break
-    set channel [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {[llength $pins] == 0 || $attempt == 3} {
-      error "the ECO's detailed route stopped: $message"
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-      }
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "the ECO's detailed route stopped on $pin, which has no net"
-      }
-      set net [$iterm getNet]
-      if {![dict exists $held [$net getName]]} {
-        error "the ECO's detailed route stopped on $pin of the changed net [$net getName]"
-      }
-      puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
-      release [$net getName]
-      odb::dbWire_destroy [$net getWire]
-      dict set changed [$net getName] $net
+  source eco/route.tcl
+  set moving {}
+  foreach inst [$block getInsts] {
+    if {[changed_cell $inst]} {
+      lappend moving $inst
     }
   }
-  # The router checks a held wire piece by piece, so it finds end-of-line and spacing markers against
-  # the obstructions that the merged wire does not have. It stops after ten passes, and its markers
-  # against obstructions are left to the layout check below, which sees the real wires. Every other
-  # marker fails the stage.
-  set channel [open $reports/9_eco_drc.rpt]
-  set text [read $channel]
-  close $channel
-  set obstructed 0
-  set violations 0
-  foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-    if {[string match "*obstruction:*" $entry]} {
-      incr obstructed
-    } else {
-      incr violations
-    }
-  }
-  puts "eco detailed route: $violations violations, $obstructed against held wires,\
-    [dict size $changed] nets routed"
-  if {$violations > 0} {
-    error "the ECO's detailed route left $violations violations, listed in $reports/9_eco_drc.rpt"
-  }
-  foreach name [dict keys $held] {
-    release $name
-  }
+  set cleared [eco_clear_cells $moving $reports]
+  set routed [eco_route_changed [dict values $changed] $reports $input]
+  puts "eco: $cleared cells moved clear of held wires, routing $routed"
 }
 
 check_antennas -report_file $reports/9_eco_antennas.rpt
