@@ -372,6 +372,8 @@ the plan or the specification as stated. E6 came from running the release 1.0 be
        and the stage judges slack against the sign-off limits, not against its start.
      - * ``make eco-top``, ECO run record with the markers before and after
        * sign-off routing and DRC on the changed top
+       * release run R6: release 1.0's own ECO stage met its path with new cells on a clean build and
+         now routes it with the same procedure, with no new marker
    * - E3
      - medium
      - An enable with reset 1 breaks existing software: a release 1.0 driver that writes 0x1 to 0x0

@@ -1087,15 +1087,15 @@ whose threshold flavour changed in place keeps its wires, because the kit's flav
 routing shapes and differ only in the implant layers, so such a swap needs a new GDS and no routing.
 Every wire is set aside during the repair and returned to its net unless that net changed, because the
 repair's trial moves and the incremental global route can drop the wires of nets that end unchanged.
-The nets whose pins changed are routed again, together with the nets that have wires on M1 or M2 within
-0.2 um of one of their pins. The detailed router sees every other wire as an obstruction and runs at most
-ten passes. With nothing to repair, the stage copies the routed database.
+The nets whose pins changed are routed again by the route procedure of release 1.1's ECO (section
+Release 1.1: speculation disable), and every other wire is held word for word. With nothing to repair,
+the stage copies the routed database.
 
 The stage fails, and writes no database, when any of these holds:
 
-- the router leaves a marker that does not involve an obstruction,
-- the router's layout check, run on the real wires, finds a marker that the routed database did not
-  have,
+- the route leaves a new marker in the changed region after four rounds, or changes a held wire,
+- the router's layout check of the whole top, run on the real wires, finds a marker that the routed
+  database did not have,
 - an antenna violation appears, or a net is left open,
 - setup or hold at SS or FF is worse than before, to the 0.1 ps that the reports print.
 

@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of Llandovery-OCU is commit 1594d1e. It was built by run R3, one ``make signoff`` from a clean
 clone of that commit with an empty ``build/``, an empty HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6``, and
 its hand-off views by ``make handoff`` on the same build. The commits that follow it change
-documentation and run records only. The runs are recorded in *Release runs R0 to R3*, and the tables of
+documentation and run records only. The runs are recorded in *Release runs R0 to R6*, and the tables of
 flat timing and the clock in *Flat timing and clock tables, run R3*. Figures that rest on the SRAMs'
 typical-only Liberty or power are estimates.
 
@@ -96,10 +96,10 @@ Listed and open
 ``signoff/pending`` is empty: nothing that the sign-off command or the project's checks judge is open.
 These are open besides:
 
-- The ECO stage's repair path with new or resized cells stops on new layout markers (corner spacing
-  to held wires) in every attempt on run T4's routed top, so a future run whose routed top needs such a
-  repair stops there. Swaps of threshold flavour in place, which run R3 needed once, pass (*ECO stage on
-  the routed top*).
+- The ECO stage's repair path with new or resized cells stopped on new layout markers (corner spacing
+  to held wires) in every attempt on run T4's routed top. Swaps of threshold flavour in place, which run
+  R3 needed once, pass (*ECO stage on the routed top*). Clean builds made later reach that path, and
+  commit ed5a204 replaced its route (section Rebuilding release 1.0 below).
 - The top's global route can stop in repair_design's own legalisation on a repeater placed over a slice.
   The stage then legalises with a longer reach and repairs again, a path seen only as far as global route.
 - Detailed routing took one long spine path 47 ps below its global-route slack in run R1. The path runs
@@ -122,75 +122,86 @@ checkout whose release 1.0 sources, constraints, flow scripts and sign-off confi
 In release mode the mutant bars count the design's own bench alone, and both levels met them. No
 sign-off run judged the 1.0 ECO stage's repair path with a route, since run R3 did not need one.
 
-Release 1.1 (in progress)
-=========================
+Rebuilding release 1.0
+----------------------
+
+Clean builds of release 1.0's scripts made later on the same machine no longer give run R3's databases.
+From the slice's placement on, runs R4 to R6 and a clean clone of 1594d1e itself built another slice,
+equal between those runs, although the input digests of the stages are run R3's (*Release runs R0 to
+R6*, Repeatability). The cause was not found. On the top built from that slice, detailed routing left
+setup -26.3 ps at SS and six pins over the slew limit, and the top's ECO stage then needed its repair
+path with new cells and stopped on 16 new markers. Commit ed5a204 routes the changed nets of that stage
+with release 1.1's route procedure, and the path that run R3 took is unchanged. On run R6's build the
+stage then added 10 buffers and 8 swaps with no new marker, and release 1.0 passed again: SIGNOFF PASS
+for both levels, in normal and in release mode, and every own check (setup +1.8 ps at SS and hold
++11.7 ps at FF at the top, flat setup +0.3 ps). Release 1.0 stays commit 1594d1e with run R3's figures.
+
+Release 1.1 (not signed off)
+============================
 
 Release 1.1 adds ``speculate_disable``, bit 2 of configuration register 0x0 (*Interface and behaviour*,
 sections Configuration registers and Predicated draws), as a functional ECO on release 1.0's final top.
-The frozen RTL, constraints and flow scripts of release 1.0 are unchanged, and ``make`` still rebuilds
-it. The change is the RTL and bench patches in ``eco/`` and the ECO stage on the final top (*Design
-plan*, section Release 1.1). The slices are untouched. ``make signoff`` builds release 1.0 as before,
-then the ECO, and runs ``signoff run`` on the slice, the release 1.0 top, the changed top
-(``ocu_cluster_eco``) and the release 1.0 bench on the patched RTL (``ocu_cluster_eco_bench_1_0``), and
-the project's own checks on both tops.
+The frozen RTL and constraints of release 1.0 are unchanged, and its flow scripts too apart from the
+route of the top's ECO stage (above). The change is the RTL and bench patches in ``eco/`` and the ECO
+stage on the final top (*Design plan*, section Release 1.1). The slices are untouched. ``make signoff``
+builds release 1.0 as before, then the ECO, and runs ``signoff run`` on the slice, the release 1.0 top,
+the changed top (``ocu_cluster_eco``) and the release 1.0 bench on the patched RTL
+(``ocu_cluster_eco_bench_1_0``), and the project's own checks on both tops.
 
-Release 1.1 has no release run yet. The figures below come from trial 5 of the ECO stage on a copy of
-run R3's build (*Release 1.1 ECO on the final top*), with the stage's scripts as committed.
+Release 1.1 has no release run. Its latest full build is run R6, a clean clone of f46b3b8 continued at
+ed5a204 on the same build after release 1.0's ECO stage stopped (*Release runs R0 to R6*). The figures
+below come from that run, and those of trial 5 on a copy of run R3's build from *Release 1.1 ECO on the
+final top*.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0 final top
-     - changed top (trial 5)
+     - trial 5 (run R3's top)
+     - run R6
    * - cells added / resized / moved / removed
-     -
-     - 20 / 0 / 0 / 0 (4 registers, 13 gates, 3 hold buffers)
+     - 20 / 0 / 0 / 0
+     - 18 / 0 / 0 / 0 (4 registers, 13 gates, 1 hold buffer)
    * - nets routed again
-     -
-     - 41, every other wire held word for word
-   * - router markers in the changed region
-     - 158
-     - 158, none new
-   * - setup at SS / hold at FF, sign-off (ps)
+     - 41
+     - 38, every other wire held word for word
+   * - router markers in the changed region, before and after
+     - 158 / 158
+     - 239 / 239
+   * - setup at SS / hold at FF of the release 1.0 top, sign-off (ps)
      - +15.9 / +10.0
+     - +1.8 / +11.7
+   * - setup at SS / hold at FF after the change, sign-off (ps)
      - +15.9 / +5.1
-   * - setup at SS / hold at FF, flat (ps)
-     - +15.9 / +10.6
+     - +0.9 / +2.6
+   * - flat setup at SS / hold at FF after the change (ps)
      - +15.9 / +5.1
-   * - static drop, VDD / VSS
-     - 1.521% / 1.347%
-     - 1.521% / 1.347%
+     - -0.1 / +2.3
    * - hold buffers / SLVT, top
-     - 6.46% / 18.51%
      - 6.46% / 18.50%
+     - 7.48% / 18.04%
 
-On trial 5 the changed top's sign-off configuration, as committed, gave **SIGNOFF PASS
-ocu_cluster_eco** (30 checks passed; antenna, rebuilt, faults and record not applicable), with
-coverage at 100% of lines and branches and mutants at 93.3% and 95% by the patched bench alone. Every
-own check passed on the changed top: flat timing with the slice budgets in all four placed contexts,
-the clock report, the cell shares, the reset and scan simulations and the floorplan and scan check.
-``signoff run --release`` on the same layout gave **SIGNOFF PASS ocu_cluster_eco: 31 passed** (record
-compared this time). The configuration of the release 1.0 bench on the patched RTL cannot be run in
-release mode, which runs every check, since it holds the bench only. ``make eco-handoff`` on the same
-build wrote the 24 views with the changed top in place of release 1.0's, and their manifest. This is a
-trial on a copy of run R3's build, not a release run.
-
-``make signoff`` was then run once on that build at commit 89e807e, which found every release 1.0 stage
-up to date and ran the ECO stage again, because its script had changed: the same 20 cells, 41 nets and
-slack as trial 5. It ended with exit status 0 and gave SIGNOFF PASS for ``ocu_slice`` (29 checks),
-``ocu_cluster`` (30) and ``ocu_cluster_eco`` (31), the release 1.0 bench on the patched RTL open on its
-7 listed runs, and every own check passing on both tops. This shows the order of the steps of ``make
-signoff``. It is not a clean build.
+Run R6 gave **SIGNOFF PASS ocu_cluster_eco** (31 checks passed; antenna, rebuilt and faults not
+applicable), with coverage at 100% of lines and branches, the [frozen] table met and the goals met
+(18 cells added of 25, 38 nets of 47, none resized, moved or removed). Its own checks on the changed top
+passed except flat timing, which misses by 0.1 ps in mode func at SS on a release 1.0 path from
+``cc_req_valid`` that lost 1.1 ps to coupling with a rerouted net (``signoff/pending``,
+``eco_flat_timing``). The clock report, the cell shares, the reset and scan simulations and the floorplan
+and scan check passed. ``make eco-handoff`` wrote the 24 views with the changed top, and their manifest.
 
 Listed and open:
 
+- Release 1.1 is not signed off. It needs one ``make signoff`` from a clean clone at a commit with a
+  cure for the flat miss, then ``make eco-handoff`` and ``signoff run --release`` on its build.
+- The flat miss on the changed top (``eco_flat_timing``). The stage routes a release 1.0 net that gains a
+  load in full, and judges only the top with the slices as views.
 - Seven of the twelve runs of the release 1.0 bench fail on the patched RTL, and stand in
   ``signoff/pending``. The bench writes random values to bits 31:2 of register 0x0, which release 1.0
   ignores, so it turns speculation off in release 1.1. This is the behaviour that the amended
   specification requires, and the review finding that the unchanged bench would pass (E3) did not hold
   for these runs.
-- The hold slack at FF fell from +10.0 to +5.1 ps. The worst path is the new scan link from
-  ``d1_speculate_disable`` into ``occupied[23]``.
-- A release run from a clean clone, ``make eco-handoff`` on its build, and ``signoff run --release``
-  on the changed top from that run are still to be made.
+- Release 1.0's scripts no longer rebuild run R3's databases on this machine (section Rebuilding
+  release 1.0), and the builds that they give now have less setup margin at the top (+1.8 ps in sign-off,
+  +0.3 ps flat).
+- The hold slack at FF of the changed top is +2.6 ps in run R6 and was +5.1 ps in trial 5, on the new
+  scan links.

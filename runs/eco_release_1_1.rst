@@ -216,10 +216,25 @@ Flat timing gives setup +15.9 ps at SS and hold +5.1 ps at FF, with every slice 
 contexts. The clock figures are release 1.0's (skew 80.3 ps at SS and 49.8 ps at FF, largest insertion
 430.6 ps), since the new registers hang on existing leaves.
 
+Run R6
+------
+
+The stage ran once more in run R6 (*Release runs R0 to R6*), on a release 1.0 top that a later clean
+build gave, with setup +1.8 ps at SS in sign-off against +15.9 ps on run R3's. The edit was the same
+(4 registers, 13 gates), hold repair needed one buffer instead of three, and 38 nets were routed in one
+round with 35,736 held wires unchanged and 239 markers in the changed region before and after. Sign-off
+gave SIGNOFF PASS ``ocu_cluster_eco`` with setup +0.9 ps at SS and hold +2.6 ps at FF. Flat timing
+missed by 0.1 ps at SS on ``cc_req_valid`` to ``u_cull_fanout/cull_valid``: the release 1.0 net
+``net2547`` gains a load, its whole wire is routed again, and the new route runs beside a net of that
+path on M5 for 2.9 um. The stage judges the top alone, where the path keeps +0.9 ps.
+
 Not checked
 -----------
 
-- No release run: the figures above come from trials on a copy of release run R3's build.
+- No release run: the figures above come from trials on a copy of release run R3's build and from run
+  R6, which was continued on its build at another commit.
+- The stage routes a release 1.0 net that gains a load in full, and does not judge flat timing, which
+  let the 0.1 ps miss of run R6 through.
 - The stage's own judges were seen to fail only on new markers (trial 2). A changed held wire, an
   unrouted net and negative slack after the route were not met.
 - The stage's "start" figures are taken from run R3's ECO stage, not measured in the stage.

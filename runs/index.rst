@@ -247,6 +247,28 @@ is left free.
      - 0 new in the changed region; 0 (decks)
      - 4,793.0
 
+   * - release run R6, release 1.0 part
+     - f46b3b8, continued at ed5a204
+     - ocu_slice, ocu_cluster
+     - clean clone, stopped in the top ECO stage on 16 new markers; continued with the new ECO route:
+       10 buffers and 8 swaps, no new marker; SIGNOFF PASS at both levels, every own check passes
+     - +40.9 / +1.8 (sign-off)
+     - 0
+     - +6.3 / +11.7 (sign-off)
+     - 0
+     - 0 (router and decks)
+     - 1,951.9 / 4,840.2
+   * - release run R6, release 1.1 part
+     - ed5a204
+     - ocu_cluster_eco
+     - ECO stage: 18 cells added, 38 nets routed, no new router marker; SIGNOFF PASS; flat timing misses
+       by 0.1 ps at SS
+     - +0.9 (sign-off), -0.1 (flat)
+     - -0.1 (flat)
+     - +2.6 (sign-off)
+     - 0
+     - 0 new in the changed region; 0 (decks)
+     - 4,842.7
 .. toctree::
 
    first_synthesis

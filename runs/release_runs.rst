@@ -1,4 +1,4 @@
-Release runs R0 to R3
+Release runs R0 to R6
 =====================
 
 Each run is one ``make signoff`` from a clean clone with an empty ``build/``, an empty HOME and
@@ -181,3 +181,174 @@ run R0 the slice budgets are met (minimum output delay of ``rc_count`` and ``sv_
 against -9.7 ps), flat setup at SS rose from +4.1 to +15.9 ps, the skew at SS rose from 74.1 to 80.3 ps
 because the slice-branch taps now run ahead of the other spine flops, and the top has 235 fewer hold
 buffers (4,247).
+
+Runs R4 to R6: release 1.1
+--------------------------
+
+Runs R4 to R6 were started as release runs of release 1.1, each one ``make signoff`` from a clean
+clone with an empty ``build/`` and an empty HOME at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - R4
+     - 8027f48
+     - Stopped twice in release 1.0's top ECO stage when the kernel ended its layout check for lack of
+       memory (20 GB), while run R6 routed beside it.
+   * - R5
+     - 8027f48
+     - Stopped by hand after the slice's placement, once the bench change of f46b3b8 was made. Its slice
+       placement equals run R4's byte for byte.
+   * - R6
+     - f46b3b8, continued at ed5a204
+     - Stopped in release 1.0's top ECO stage on 16 new layout markers. Continued on the same build after
+       the stage's route was replaced (below).
+
+Repeatability
+~~~~~~~~~~~~~
+
+Runs R4 to R6 built the same slice, byte for byte, but not run R3's, although no input of the slice's
+stages changed between 1594d1e and these commits. The slice's floorplan, power grid, scan and global
+placement databases equal run R3's. In the placement stage, whose input digest is equal, the detailed
+placer's mirroring step mirrored 5,784 cells against 5,781 in run R3, and every later database
+differs. A clean clone of 1594d1e, built as far as the slice's placement on the same day, also mirrored
+5,784 cells, so release 1.0's scripts no longer give run R3's slice on this machine. The tools on the
+machine are unchanged since before run R3. The cause was not found. The statement of runs R0 and R3
+that a clean build repeats holds only between runs close in time.
+
+The top built on the new slice differs as well. Global route ended at setup -0.4 ps at SS (run R3:
++10.4 ps), detailed routing at -26.3 ps with 6 pins over the slew limit, and the top has 4,968 hold
+buffers (7.49% of the cell area) against 4,247 (6.46%).
+
+Release 1.0's top ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On that routed top the ECO stage of release 1.0 needed its repair path with new cells for the first
+time in a release run: 10 buffers for the slew misses and 8 swaps of threshold flavour in place. Its
+own route, one session with the held wires as obstructions and the 136 nets with wires near a changed
+pin routed again, left 16 markers that the routed top did not have, all corner spacing and end-of-line
+markers beside held wires, as in the attempts recorded in *ECO stage on the routed top*:
+
+::
+
+   eco: 10 cells added, 0 resized or moved, 8 swapped in place with the same shapes, 153 nets to route (136 of them beside a pin of a changed net)
+   eco detailed route: 0 violations, 0 against held wires, 153 nets routed
+   eco layout check: 431 markers before, 442 after, 16 new
+
+Commit ed5a204 replaces that route with release 1.1's route procedure (``eco/route.tcl``): only the
+nets whose pins changed are routed, in rounds each in a session of its own, and every other wire is
+held word for word. The path that run R3 took, a swap in place with nothing to route, is unchanged.
+Run R6's build was then continued at ed5a204. Every stage before the ECO stage was up to date by its
+digest.
+
+::
+
+   eco: 10 cells added, 0 resized or moved, 8 swapped in place with the same shapes, 17 nets to route
+   eco route round 1: 17 nets routed in 3.7 min, 0 router markers, 412 markers in the region, 0 new, check 1.4 min
+   eco route: 17 nets routed in 1 rounds and 6.6 min, 35739 held wires unchanged, markers in the region 413 before and 412 after
+   eco layout check: 431 markers before, 430 after, 0 new
+   eco before: ss setup -26.3 ps, hold 30.4 ps; ff setup 149.2 ps, hold 11.7 ps; slew violations 6 (worst slack -21.2 ps), capacitance violations 0
+   eco after:  ss setup 1.1 ps, hold 30.4 ps; ff setup 154.0 ps, hold 11.7 ps; slew violations 0 (worst slack 3.0 ps), capacitance violations 0
+
+This changes a script of the frozen release 1.0 flow. Without it, ``make`` no longer rebuilds a release
+1.0 top on this machine, since the routed top that it now builds needs the path that failed.
+
+Run R6 continued: release 1.0 on the new routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rest of ``make signoff`` on run R6's build, at commit ed5a204, gave for release 1.0:
+
+::
+
+   SIGNOFF PASS ocu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ocu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT PASS func SS / func FF / shift SS / shift FF
+   CLOCK PASS func SS / func FF / shift SS / shift FF
+   SHARES PASS
+   RESET PASS
+   scan checks: 4 passed, 0 failed (slice); 20 passed, 0 failed (top)
+   floorplan and scan checks: 1327 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run R3
+     - run R6
+   * - top setup at SS / hold at FF, sign-off (ps)
+     - +15.9 / +10.0
+     - +1.8 / +11.7
+   * - slice setup at SS / hold at FF, sign-off (ps)
+     - +36.2 / +12.6
+     - +40.9 / +6.3
+   * - flat setup at SS / hold at FF (ps)
+     - +15.9 / +10.6
+     - +0.3 / +6.3
+   * - smallest slice budget margin (ps)
+     - 4.4
+     - 0.3 (``cull_credit`` minimum output delay of u_slice0)
+   * - slice clock pins at SS / FF (ps)
+     - 168.3 to 170.5 / 104.6 to 106.4
+     - 169.8 to 172.4 / 105.2 to 107.4
+   * - skew at SS / FF, largest insertion (ps)
+     - 80.3 / 49.8, 430.6
+     - 72.2 / 47.4, 424.8
+   * - hold buffers, slice / top
+     - 4.74% / 6.46%
+     - 4.76% / 7.48%
+   * - SLVT, slice / top
+     - 24.54% / 18.51%
+     - 24.52% / 18.05%
+
+Release 1.0 passes on this build too, with less setup margin at the top. ``signoff run --release`` gave
+SIGNOFF PASS ``ocu_cluster`` (30 passed) on run R6's build and SIGNOFF PASS ``ocu_slice`` (29 passed) on
+run R4's, whose slice files equal run R6's apart from the dates in the SPEF and GDS.
+
+Run R6 continued: release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's ECO stage on that final top:
+
+::
+
+   eco before repair: ss setup 1.1 ps, hold -20.1 ps; ff setup 154.0 ps, hold -20.9 ps; slew violations 0, capacitance violations 0
+   eco: hold buffer eco_hold_1 before u_cmd_decode/draw_speculate_disable$_DFFE_PP_/SI, hold -13.3 ps at FF
+   eco after repair: ss setup 1.1 ps, hold 23.6 ps; ff setup 154.0 ps, hold 4.5 ps; slew violations 0, capacitance violations 0
+   eco: 18 cells added, 0 resized, 0 moved, 0 removed, 38 nets to route
+   eco route round 1: 38 nets routed in 4.6 min, 0 router markers, 239 markers in the region, 0 new, check 0.8 min
+   eco route: 38 nets routed in 1 rounds and 6.4 min, 35736 held wires unchanged, markers in the region 239 before and 239 after
+   eco after:  ss setup 0.9 ps, hold 23.7 ps; ff setup 154.0 ps, hold 2.6 ps; slew violations 0, capacitance violations 0
+   SIGNOFF PASS ocu_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PARTIAL ocu_cluster_eco_bench_1_0 (not signed off): 2 passed; open: bench
+   FLAT FAIL func SS: path cull port to E0: setup slack -0.1 ps
+   FLAT PASS func FF / shift SS / shift FF
+   CLOCK PASS func SS / func FF / shift SS / shift FF
+   SHARES PASS
+   RESET PASS
+   scan checks: 4 passed, 0 failed (slice); 20 passed, 0 failed (top)
+   floorplan and scan checks: 1327 passed, 0 failed
+
+``make signoff`` therefore ended with exit status 2, on the flat timing of the changed top alone. The
+changed top has setup +0.9 ps at SS and hold +2.6 ps at FF in sign-off, and the patched bench, with
+``held_query_commands``, passed on the RTL and in gatesim (24 of 24). ``signoff run --release`` on the
+changed top gave the verdict recorded in *Release 1.1*.
+
+The flat miss is on ``cc_req_valid`` to ``u_cull_fanout/cull_valid``, a release 1.0 path of six hold
+buffers and an AND3 that had +1.0 ps flat on the release 1.0 top of this build. The ECO gives the release
+1.0 net ``net2547`` (about twenty loads in ``u_fe_out``) one more load, so the stage routes the whole net
+again, and its new route runs on the M5 track beside ``u_cull_fanout/net7400`` of that path for 2.9 um.
+The added coupling slows ``hold7400`` and ``hold4486`` by 1.1 ps. The stage judges the top alone, with the
+slices as views, where the path keeps +0.9 ps, so it does not see the miss. It stands in
+``signoff/pending`` as ``eco_flat_timing``. A cure has to keep the new route off the neighbours of
+near-critical release 1.0 nets, or route only the new branch of a net that gains a load, and the stage
+should then judge flat timing as well.
+
+``make eco-handoff`` on the same build wrote the 24 views and the manifest::
+
+   build/handoff/manifest.txt: 24 files, commit ed5a204dbb7b, working tree clean
+
+Run R6 is not a release run of release 1.1: it started from a clean clone of f46b3b8 and was continued
+at ed5a204 on the same build, and its flat timing of the changed top misses by 0.1 ps.

@@ -9,10 +9,10 @@ of the top `ocu_cluster`, 20 SRAMs in all.
 
 ![routed cluster below M7](runs/ocu_cluster_eco_final.png)
 
-The routed cluster of release 1.1's ECO trial 5 (release 1.0's final top with the change), drawn from its
-GDS with V6 to M9 left out: the cells and the signal routing on M1 to M6 of the four slices around the
-spine, with the slices' M5 and M6 straps. The top's own signals on M7 and the M7 to M9 power straps over
-the die are not drawn (`runs/ocu_cluster_final.png` shows the whole GDS of release run R3).
+The routed cluster of run R6's changed top (release 1.1's ECO on the release 1.0 top of that build),
+drawn from its GDS with V6 to M9 left out: the cells and the signal routing on M1 to M6 of the four slices
+around the spine, with the slices' M5 and M6 straps. The top's own signals on M7 and the M7 to M9 power
+straps over the die are not drawn (`runs/ocu_cluster_final.png` shows the whole GDS of release run R3).
 
 The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`doc/interface.rst`), the
 *Design plan* with floorplan and clocking (`doc/plan.rst`), the *Design review* table and the
@@ -21,15 +21,22 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 ## Status
 
 Release 1.1, which adds `speculate_disable` (bit 2 of configuration register 0x0) as a functional ECO on
-release 1.0's final top, is in progress (*Release 1.1* in `doc/`). Its ECO stage, the patched bench and
-the sign-off configuration of the changed top exist and have run on a copy of release run R3's build (ECO
-trial 5, run record *Release 1.1 ECO on the final top*): the stage added 20 cells, routed 41 nets with
-every other wire held and added no router marker in the changed region; `signoff run` gave SIGNOFF PASS
-ocu_cluster_eco (setup +15.9 ps at SS, hold +5.1 ps at FF), and every own check passed on the changed
-top. `make signoff` on that build ran every step in order and ended with exit status 0. Seven runs of the
-unchanged release 1.0 bench fail on the patched RTL, as the amended specification requires, and stand in
-`signoff/pending` (*Design review*, E6). Release 1.1 has no release run from a clean clone yet, so it is
-not signed off.
+release 1.0's final top, is not signed off (*Release 1.1* in `doc/`). Its latest full build is run R6,
+a clean clone of f46b3b8 that was continued at ed5a204 on the same build (runs/release_runs.rst). There
+release 1.1's ECO stage added 18 cells, routed 38 nets with every other wire held and added no router
+marker in the changed region, and `signoff run` gave **SIGNOFF PASS ocu_slice**, **SIGNOFF PASS
+ocu_cluster** and **SIGNOFF PASS ocu_cluster_eco** (setup +0.9 ps at SS, hold +2.6 ps at FF). Every own
+check passed on both tops except the flat timing of the changed top, which misses by 0.1 ps at SS on a
+release 1.0 input path that a rerouted net couples to (`signoff/pending`, `eco_flat_timing`). Seven
+runs of the unchanged release 1.0 bench fail on the patched RTL, as the amended specification requires,
+and stand in `signoff/pending` (*Design review*, E6). A release run, one `make signoff` from a clean
+clone at a commit that cures the flat miss, is still to be made.
+
+Clean builds of release 1.0's scripts made later no longer give run R3's databases: from the slice's
+placement on they give another layout, equal between those builds, for reasons not found. Its routed
+top needed the ECO stage's repair path with new cells, whose route left new markers, and commit ed5a204
+routes that path with release 1.1's route procedure. Release 1.0 then passed again on run R6's build, with
+setup +1.8 ps at the top (+0.3 ps flat).
 
 Release 1.0 is commit 1594d1e (*Release 1.0* in `doc/`). One `make signoff` from a clean clone of that
 commit (release run R3, runs/release_runs.rst) builds both levels from the RTL to GDS at 1.0 GHz and
@@ -72,8 +79,8 @@ and 180.9 mW for the cluster. The top's ECO stage repaired the one setup miss th
 (-24.7 ps) with a threshold-flavour swap in place and routed nothing. Closed besides: the specification
 and review table, the protocol models (`make model`), the scan shift simulation of the final netlists
 through all 20 chains (`make scan-sim`), the four-state reset simulation (`make reset-sim`) and the
-floorplan and scan check. Two clean builds of the same scripts at 6 threads gave byte-identical
-databases.
+floorplan and scan check. Two clean builds of the same scripts at 6 threads (runs R0 and E1) gave byte-identical
+databases, but builds made later differ from run R3's (see Status).
 
 Size against the requirements' estimate of about 112,000 cells (24,000 a slice and 16,000 in the
 spine), from run R3:
@@ -90,10 +97,10 @@ and the depth-result port registers. The placed counts add the clock trees, the 
 slice, 4,247 in the spine) and the repeaters. No logic was added or removed to reach a size.
 
 Open:
-- release 1.0's own ECO stage (`make cluster-eco`, frozen) still has the repair path with new or resized
-  cells that added layout markers in every attempt on run T4's routed top. Release 1.1's ECO stage routes
-  with held wires as merged obstructions and moves new flops clear of them first, and added no marker
-  (run records *ECO route on the routed top* and *Release 1.1 ECO on the final top*);
+- release 1.1 is not signed off: the flat timing of the changed top misses by 0.1 ps at SS in run R6
+  (`eco_flat_timing`), and no clean build at one commit has run it;
+- clean builds no longer repeat run R3's slice placement, and the builds that they give have little
+  setup margin at the top (+1.8 ps in sign-off, +0.3 ps flat, in run R6);
 - global route on the top: repair_design can stop in its own legalisation (DPL-0036) on a repeater that
   it puts over a slice. No release run met it. The stage then legalises with a longer reach and runs
   the repair again; this path was seen in a partial run only (runs/signoff_e2e.rst);
@@ -118,9 +125,9 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CI took 22.6 minutes on
-this machine, from a clean clone of commit 1ee2798 with an empty HOME and nothing else running (25.6
-minutes on 318e6da while a sign-off run and a hand-off shared the machine). Before the function checks of release 1.1 were added it took 18.7 minutes on
+the view source changes, because their digests include the paths of the views. CI took 26 minutes on a
+clean clone of commit f46b3b8 with an empty HOME while a release run shared the machine, and 22.6 minutes
+on 1ee2798 with nothing else running. Before the function checks of release 1.1 were added it took 18.7 minutes on
 1594d1e under a similar load and 15.2 minutes on 83c8053 with the machine to itself.
 
 | command | what it does |
