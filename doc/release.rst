@@ -188,6 +188,10 @@ passed except flat timing, which misses by 0.1 ps in mode func at SS on a releas
 ``cc_req_valid`` that lost 1.1 ps to coupling with a rerouted net (``signoff/pending``,
 ``eco_flat_timing``). The clock report, the cell shares, the reset and scan simulations and the floorplan
 and scan check passed. ``make eco-handoff`` wrote the 24 views with the changed top, and their manifest.
+``signoff run --release`` on the same build gave SIGNOFF PASS ``ocu_cluster_eco`` (31 passed), with the
+mutant bars met by the patched bench alone (survivors 7, 29 and 94, as for release 1.0, *Mutants and
+their survivors*). The configuration of the release 1.0 bench on the patched RTL holds the bench only
+and cannot run in release mode.
 
 Listed and open:
 

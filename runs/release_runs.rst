@@ -334,7 +334,7 @@ Release 1.1's ECO stage on that final top:
 ``make signoff`` therefore ended with exit status 2, on the flat timing of the changed top alone. The
 changed top has setup +0.9 ps at SS and hold +2.6 ps at FF in sign-off, and the patched bench, with
 ``held_query_commands``, passed on the RTL and in gatesim (24 of 24). ``signoff run --release`` on the
-changed top gave the verdict recorded in *Release 1.1*.
+changed top gave ``SIGNOFF PASS ocu_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults``.
 
 The flat miss is on ``cc_req_valid`` to ``u_cull_fanout/cull_valid``, a release 1.0 path of six hold
 buffers and an AND3 that had +1.0 ps flat on the release 1.0 top of this build. The ECO gives the release

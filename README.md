@@ -25,7 +25,8 @@ release 1.0's final top, is not signed off (*Release 1.1* in `doc/`). Its latest
 a clean clone of f46b3b8 that was continued at ed5a204 on the same build (runs/release_runs.rst). There
 release 1.1's ECO stage added 18 cells, routed 38 nets with every other wire held and added no router
 marker in the changed region, and `signoff run` gave **SIGNOFF PASS ocu_slice**, **SIGNOFF PASS
-ocu_cluster** and **SIGNOFF PASS ocu_cluster_eco** (setup +0.9 ps at SS, hold +2.6 ps at FF). Every own
+ocu_cluster** and **SIGNOFF PASS ocu_cluster_eco** (setup +0.9 ps at SS, hold +2.6 ps at FF), also with
+`signoff run --release`. Every own
 check passed on both tops except the flat timing of the changed top, which misses by 0.1 ps at SS on a
 release 1.0 input path that a rerouted net couples to (`signoff/pending`, `eco_flat_timing`). Seven
 runs of the unchanged release 1.0 bench fail on the patched RTL, as the amended specification requires,
@@ -125,9 +126,9 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CI took 26 minutes on a
-clean clone of commit f46b3b8 with an empty HOME while a release run shared the machine, and 22.6 minutes
-on 1ee2798 with nothing else running. Before the function checks of release 1.1 were added it took 18.7 minutes on
+the view source changes, because their digests include the paths of the views. CI took 23.6 minutes on a
+clean clone of commit 34b0557 with an empty HOME while a sign-off run shared the machine, 26 minutes on
+f46b3b8 beside a release run, and 22.6 minutes on 1ee2798 with nothing else running. Before the function checks of release 1.1 were added it took 18.7 minutes on
 1594d1e under a similar load and 15.2 minutes on 83c8053 with the machine to itself.
 
 | command | what it does |
