@@ -541,6 +541,8 @@ eco-synth: eco-sources
 ECO_START := $(CLUSTER)/final.odb
 ECO_PARASITICS = $(SIGNOFF_BUILD)/ocu_cluster/parasitics
 ECO_HOLD_MARGIN ?= 4
+# setup slack at SS (ps) under which a held net's wires are kept a track away from the changed nets
+ECO_GUARD_SLACK ?= 20
 
 .PHONY: eco-top eco-gds eco-checks
 
@@ -549,7 +551,7 @@ eco-top: eco-synth cluster-gds
 	  $(ECO_START) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(SLICE_VIEWS) $(CLUSTER_SDC) \
 	  flow/libraries.tcl flow/stage_report.tcl eco/speculate_disable.tcl eco/route.tcl eco/route_round.tcl eco/region_check.tcl -- \
 	  $(call tcl_stage,ocu_cluster_eco,$(CLUSTER_ROUTE) ECO_START=$(ECO_START) ECO_PARASITICS=$(ECO_PARASITICS) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco/speculate_disable.tcl)
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GUARD_SLACK=$(ECO_GUARD_SLACK),eco/speculate_disable.tcl)
 
 eco-gds: eco-top slice-gds
 	$(STAGE) $(ECO)/final.gds $(ECO)/gds.log $(ECO)/final.def $(CLUSTER_LEFS) $(CELL_GDS) $(SLICE)/final.gds -- \

@@ -471,10 +471,60 @@ proc eco_clear_cells {cells reports} {
   return $moved
 }
 
+# Guards for the route: the held wires of the given nets on M4 and above, each merged rectangle
+# grown by its layer's pitch on every side, so that a changed net keeps at least one free track
+# between itself and such a wire and adds no coupling to it. Only rectangles that reach the window
+# are given, and none that comes within two pitches of a pin of a changed net on a block or a port,
+# which the route must be able to reach. Standard cells have their pins on M1, below every guard.
+proc eco_guard_boxes {guarded changed window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set pins {}
+  dict for {name net} $changed {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] ne "CORE"} {
+        lappend pins [$iterm getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getBBox]
+    }
+  }
+  set boxes {}
+  foreach net $guarded {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set extent [eco_wire_extent $wire]
+    if {$extent eq ""} continue
+    lassign $extent x0 y0 x1 y1
+    if {$x0 >= $wx1 || $x1 <= $wx0 || $y0 >= $wy1 || $y1 <= $wy0} continue
+    foreach shape [eco_merged_shapes [eco_wire_shapes $wire]] {
+      lassign $shape layer x0 y0 x1 y1
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 4} continue
+      set pitch [$layer getPitch]
+      lassign [list [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]] \
+        x0 y0 x1 y1
+      if {$x0 >= $wx1 || $x1 <= $wx0 || $y0 >= $wy1 || $y1 <= $wy0} continue
+      set near 0
+      foreach pin $pins {
+        if {$x0 < [$pin xMax] + 2 * $pitch && $x1 > [$pin xMin] - 2 * $pitch &&
+            $y0 < [$pin yMax] + 2 * $pitch && $y1 > [$pin yMin] - 2 * $pitch} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $boxes
+}
+
 # Routes the given nets, whose wires are already destroyed and which have global route guides, and
 # keeps every other wire as it is. The start is the database before the ECO: markers that it has in
-# the changed region may stay. Fill must be removed and placement legal.
-proc eco_route_changed {nets reports start} {
+# the changed region may stay. Fill must be removed and placement legal. The held wires of the nets
+# in guarded (none by default) are kept a track away from the new routes (eco_guard_boxes).
+proc eco_route_changed {nets reports start {guarded {}}} {
   set began [clock milliseconds]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -562,8 +612,15 @@ proc eco_route_changed {nets reports start} {
     puts $channel [list set targets $targets]
     puts $channel [list set window [list [expr {$x0 - 4 * $step}] [expr {$y0 - 4 * $step}] \
       [expr {$x1 + 4 * $step}] [expr {$y1 + 4 * $step}]]]
-    puts $channel [list set blockages $blockages]
+    set guards [eco_guard_boxes $guarded [dict filter $changed key {*}$targets] \
+      [list [expr {$x0 - 4 * $step}] [expr {$y0 - 4 * $step}] [expr {$x1 + 4 * $step}] [expr {$y1 + 4 * $step}]]]
+    puts $channel [list set blockages [concat $guards $blockages]]
     close $channel
+    if {[llength $guarded] > 0} {
+      puts "eco route round $round: [llength $guards] guards around the held wires of [llength $guarded] nets"
+      dict set figures guarded_nets [llength $guarded]
+      dict set figures guards [llength $guards]
+    }
     set ::env(ECO_ROUND_DB) $input
     set ::env(ECO_ROUND_SPEC) $spec
     set ::env(ECO_ROUND_OUT) $output

@@ -392,6 +392,29 @@ for {set mend 1} {$mend <= 8} {incr mend} {
 set repaired [timing_figures eco_repaired]
 puts "eco after repair: [format_figures $repaired]"
 
+# Nets on setup paths at SS with less than ECO_GUARD_SLACK to spare. A changed net that is routed
+# on the track beside one of them adds coupling to a path with little room, as the first build of
+# this stage showed (1.1 ps on a coarse-cull input path, seen only by the flat timing check), so the
+# route keeps a track away from their held wires (eco_guard_boxes in eco/route.tcl).
+set guarded [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 \
+    -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $::env(ECO_GUARD_SLACK)] {
+  foreach pin [[$path_end path] pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "" || $term eq "NULL"} {
+      set term [$block findBTerm [get_full_name $pin]]
+    }
+    if {$term eq "NULL"} {
+      error "eco: no pin [get_full_name $pin] in the database"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set guarded [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $guarded] nets on setup paths under $::env(ECO_GUARD_SLACK) ps at SS are guarded in the route"
+
 place_new_cells
 
 # What the change touched: new, resized and moved cells, and every net whose pins changed or that
@@ -461,7 +484,13 @@ foreach name $added {
   lappend new_insts [$block findInst $name]
 }
 set cleared [eco_clear_cells $new_insts $reports]
-set routed [eco_route_changed [dict values $changed] $reports $::env(ECO_START)]
+set guarded_held {}
+dict for {name net} $guarded {
+  if {![dict exists $changed $name]} {
+    lappend guarded_held $net
+  }
+}
+set routed [eco_route_changed [dict values $changed] $reports $::env(ECO_START) $guarded_held]
 
 # fill, under the names that the filler placement gives every gap
 if {$filled > 0} {
