@@ -374,6 +374,8 @@ the plan or the specification as stated. E6 came from running the release 1.0 be
        * sign-off routing and DRC on the changed top
        * release run R6: release 1.0's own ECO stage met its path with new cells on a clean build and
          now routes it with the same procedure, with no new marker
+       * release run R7: both ECO stages with no new marker, and flat timing met on the changed top with
+         the route kept a track away from near-critical held wires
    * - E3
      - medium
      - An enable with reset 1 breaks existing software: a release 1.0 driver that writes 0x1 to 0x0

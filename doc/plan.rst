@@ -1153,7 +1153,10 @@ its 4 ps margin (RSZ-0064), so each endpoint still under the margin at FF then g
 load pin. The nets whose pins changed, and every net of a new cell, lose their wires, and every other
 wire is held word for word. New cells with pin or obstruction shapes on M2 (the scan flops) are moved
 to the nearest site within 5 um that no held wire crosses, and the changed nets are routed with the held
-wires as obstructions, one routing session a round (*ECO route on the routed top*). The router's markers
+wires as obstructions, one routing session a round (*ECO route on the routed top*). The held wires of
+nets on setup paths with less than 20 ps at SS (``ECO_GUARD_SLACK``) also get guards on M4 and above,
+each rectangle grown by its layer's pitch, so that no changed net runs on the track beside them and adds
+coupling to a path with little room. The router's markers
 in the changed region must be those of release 1.0's final top. A new marker gets an obstruction on its
 layer, and the changed nets that it names are routed again, for at most four rounds. Fill then goes
 back into the gaps, and slack on the layout's own extraction must be met at SS and FF.

@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of Llandovery-OCU is commit 1594d1e. It was built by run R3, one ``make signoff`` from a clean
 clone of that commit with an empty ``build/``, an empty HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6``, and
 its hand-off views by ``make handoff`` on the same build. The commits that follow it change
-documentation and run records only. The runs are recorded in *Release runs R0 to R6*, and the tables of
+documentation and run records only. The runs are recorded in *Release runs R0 to R7*, and the tables of
 flat timing and the clock in *Flat timing and clock tables, run R3*. Figures that rest on the SRAMs'
 typical-only Liberty or power are estimates.
 
@@ -128,84 +128,105 @@ Rebuilding release 1.0
 Clean builds of release 1.0's scripts made later on the same machine no longer give run R3's databases.
 From the slice's placement on, runs R4 to R6 and a clean clone of 1594d1e itself built another slice,
 equal between those runs, although the input digests of the stages are run R3's (*Release runs R0 to
-R6*, Repeatability). The cause was not found. On the top built from that slice, detailed routing left
+R7*, Repeatability). The cause was not found. On the top built from that slice, detailed routing left
 setup -26.3 ps at SS and six pins over the slew limit, and the top's ECO stage then needed its repair
 path with new cells and stopped on 16 new markers. Commit ed5a204 routes the changed nets of that stage
 with release 1.1's route procedure, and the path that run R3 took is unchanged. On run R6's build the
 stage then added 10 buffers and 8 swaps with no new marker, and release 1.0 passed again: SIGNOFF PASS
 for both levels, in normal and in release mode, and every own check (setup +1.8 ps at SS and hold
-+11.7 ps at FF at the top, flat setup +0.3 ps). Release 1.0 stays commit 1594d1e with run R3's figures.
++11.7 ps at FF at the top, flat setup +0.3 ps). Run R7, a clean clone of 351a308, rebuilt run R6's
+slice and release 1.0 top byte for byte and passed the same way. Release 1.0 stays commit 1594d1e with
+run R3's figures.
 
-Release 1.1 (not signed off)
-============================
+Release 1.1
+===========
 
-Release 1.1 adds ``speculate_disable``, bit 2 of configuration register 0x0 (*Interface and behaviour*,
-sections Configuration registers and Predicated draws), as a functional ECO on release 1.0's final top.
-The frozen RTL and constraints of release 1.0 are unchanged, and its flow scripts too apart from the
-route of the top's ECO stage (above). The change is the RTL and bench patches in ``eco/`` and the ECO
-stage on the final top (*Design plan*, section Release 1.1). The slices are untouched. ``make signoff``
-builds release 1.0 as before, then the ECO, and runs ``signoff run`` on the slice, the release 1.0 top,
-the changed top (``ocu_cluster_eco``) and the release 1.0 bench on the patched RTL
-(``ocu_cluster_eco_bench_1_0``), and the project's own checks on both tops.
+Release 1.1 is commit 351a308. It adds ``speculate_disable``, bit 2 of configuration register 0x0
+(*Interface and behaviour*, sections Configuration registers and Predicated draws), as a functional ECO
+on release 1.0's final top. The frozen RTL and constraints of release 1.0 are unchanged, and its flow
+scripts too apart from the route of the top's ECO stage (above). The change is the RTL and bench patches
+in ``eco/`` and the ECO stage on the final top (*Design plan*, section Release 1.1). The slices are
+untouched. ``make signoff`` builds release 1.0 as before, then the ECO, and runs ``signoff run`` on the
+slice, the release 1.0 top, the changed top (``ocu_cluster_eco``) and the release 1.0 bench on the
+patched RTL (``ocu_cluster_eco_bench_1_0``), and the project's own checks on both tops.
 
-Release 1.1 has no release run. Its latest full build is run R6, a clean clone of f46b3b8 continued at
-ed5a204 on the same build after release 1.0's ECO stage stopped (*Release runs R0 to R6*). The figures
-below come from that run, and those of trial 5 on a copy of run R3's build from *Release 1.1 ECO on the
-final top*.
+Release run R7 is one ``make signoff`` from a clean clone of 351a308 with an empty ``build/``, an empty
+HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6`` (3 h 3 min, exit status 0; *Release runs R0 to R7*). It gave:
+
+::
+
+   SIGNOFF PASS ocu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ocu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ocu_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PARTIAL ocu_cluster_eco_bench_1_0 (not signed off): 2 passed; open: bench
+
+and every own check passed on both tops: flat timing in both modes at SS and FF with the slice budgets
+in all four placed contexts, the clock report, the cell shares, the reset and scan simulations and the
+floorplan and scan check. ``make eco-handoff`` on the same build wrote the 24 views with the changed top
+and their manifest (commit 351a3085765a, working tree clean). The figures below come from run R7; the
+trial 5 column (a copy of run R3's build) is from *Release 1.1 ECO on the final top*. Figures that rest on
+the SRAMs' typical-only Liberty are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - trial 5 (run R3's top)
-     - run R6
+     - run R7
    * - cells added / resized / moved / removed
      - 20 / 0 / 0 / 0
      - 18 / 0 / 0 / 0 (4 registers, 13 gates, 1 hold buffer)
    * - nets routed again
      - 41
-     - 38, every other wire held word for word
+     - 38, every other wire (35,736) held word for word
    * - router markers in the changed region, before and after
      - 158 / 158
      - 239 / 239
    * - setup at SS / hold at FF of the release 1.0 top, sign-off (ps)
      - +15.9 / +10.0
      - +1.8 / +11.7
+   * - setup at SS / hold at FF after the change, ECO stage on the layout's extraction (ps)
+     - +15.9 / +5.1
+     - +1.8 / +2.6
    * - setup at SS / hold at FF after the change, sign-off (ps)
      - +15.9 / +5.1
-     - +0.9 / +2.6
+     - +1.9 / +2.6
    * - flat setup at SS / hold at FF after the change (ps)
      - +15.9 / +5.1
-     - -0.1 / +2.3
+     - +0.9 / +2.3
+   * - smallest slice budget margin, changed top (ps)
+     - 
+     - 0.2 (``cull_credit`` minimum output delay of u_slice0)
+   * - worst crossing hold, skew at SS / FF, largest insertion (ps)
+     - 
+     - +25.3; 72.2 / 47.4; 424.8
    * - hold buffers / SLVT, top
      - 6.46% / 18.50%
      - 7.48% / 18.04%
 
-Run R6 gave **SIGNOFF PASS ocu_cluster_eco** (31 checks passed; antenna, rebuilt and faults not
-applicable), with coverage at 100% of lines and branches, the [frozen] table met and the goals met
-(18 cells added of 25, 38 nets of 47, none resized, moved or removed). Its own checks on the changed top
-passed except flat timing, which misses by 0.1 ps in mode func at SS on a release 1.0 path from
-``cc_req_valid`` that lost 1.1 ps to coupling with a rerouted net (``signoff/pending``,
-``eco_flat_timing``). The clock report, the cell shares, the reset and scan simulations and the floorplan
-and scan check passed. ``make eco-handoff`` wrote the 24 views with the changed top, and their manifest.
-``signoff run --release`` on the same build gave SIGNOFF PASS ``ocu_cluster_eco`` (31 passed), with the
-mutant bars met by the patched bench alone (survivors 7, 29 and 94, as for release 1.0, *Mutants and
-their survivors*). The configuration of the release 1.0 bench on the patched RTL holds the bench only
-and cannot run in release mode.
+The ECO stage started at run R7's release 1.0 final top. After the edit, on the release 1.0 sign-off
+extraction with estimates under the new nets, it read setup +1.1 ps at SS and hold -20.9 ps at FF (on
+the new scan links); hold repair and one buffer took hold to +4.5 ps at FF, and after the route the
+changed layout's own extraction gave setup +1.8 ps at SS and hold +2.6 ps at FF. The route kept a track away from the held wires of the 172 nets on
+setup paths with less than 20 ps at SS (255 guards on M4 and above), which cured the flat miss of run R6
+(*Release 1.1 ECO on the final top*, trial G1). The changed top equals trial G1's byte for byte.
+
+``signoff run --release`` on run R7's build gave SIGNOFF PASS ``ocu_slice`` (29 passed) and SIGNOFF PASS
+``ocu_cluster`` (30 passed); for ``ocu_cluster_eco`` see *Release runs R0 to R7*. The configuration of
+the release 1.0 bench on the patched RTL holds the bench only and cannot run in release mode.
 
 Listed and open:
 
-- Release 1.1 is not signed off. It needs one ``make signoff`` from a clean clone at a commit with a
-  cure for the flat miss, then ``make eco-handoff`` and ``signoff run --release`` on its build.
-- The flat miss on the changed top (``eco_flat_timing``). The stage routes a release 1.0 net that gains a
-  load in full, and judges only the top with the slices as views.
 - Seven of the twelve runs of the release 1.0 bench fail on the patched RTL, and stand in
   ``signoff/pending``. The bench writes random values to bits 31:2 of register 0x0, which release 1.0
   ignores, so it turns speculation off in release 1.1. This is the behaviour that the amended
   specification requires, and the review finding that the unchanged bench would pass (E3) did not hold
   for these runs.
+- Margins are thin on the rebuilt layout: setup +1.9 ps at SS in sign-off and +0.9 ps flat, hold +2.6 ps
+  at FF in sign-off and +2.3 ps flat, and a slice budget margin of 0.2 ps. The hold figure is on the new
+  scan link from ``u_predicate/u_retire/answer_count[80]`` to ``draw_speculate_disable``.
 - Release 1.0's scripts no longer rebuild run R3's databases on this machine (section Rebuilding
-  release 1.0), and the builds that they give now have less setup margin at the top (+1.8 ps in sign-off,
-  +0.3 ps flat).
-- The hold slack at FF of the changed top is +2.6 ps in run R6 and was +5.1 ps in trial 5, on the new
-  scan links.
+  release 1.0).
+- The route keeps changed nets a track away from near-critical held wires on M4 and above only, and the
+  stage judges the top alone with the slices as views; flat timing is judged by ``make eco-checks``
+  after the stage.

@@ -4,8 +4,8 @@ Release 1.1 ECO on the final top
 The ECO stage of release 1.1 (``make eco-top``, *Design plan*, section Release 1.1) was run on a copy of
 release run R3's build, which holds release 1.0's final top (commit 1594d1e), and the sign-off
 configuration ``ocu_cluster_eco`` and the project's own checks were run on its output. These are trials
-on the working build, at 4 threads beside other jobs. A release run of 1.1 from a clean clone has not
-been made.
+on the working build, at 4 threads beside other jobs. The release run of 1.1 is run R7, a clean clone of
+351a308 (section Run R7 below, and *Release runs R0 to R7*).
 
 The edit
 --------
@@ -219,7 +219,7 @@ contexts. The clock figures are release 1.0's (skew 80.3 ps at SS and 49.8 ps at
 Run R6
 ------
 
-The stage ran once more in run R6 (*Release runs R0 to R6*), on a release 1.0 top that a later clean
+The stage ran once more in run R6 (*Release runs R0 to R7*), on a release 1.0 top that a later clean
 build gave, with setup +1.8 ps at SS in sign-off against +15.9 ps on run R3's. The edit was the same
 (4 registers, 13 gates), hold repair needed one buffer instead of three, and 38 nets were routed in one
 round with 35,736 held wires unchanged and 239 markers in the changed region before and after. Sign-off
@@ -228,13 +228,50 @@ missed by 0.1 ps at SS on ``cc_req_valid`` to ``u_cull_fanout/cull_valid``: the 
 ``net2547`` gains a load, its whole wire is routed again, and the new route runs beside a net of that
 path on M5 for 2.9 um. The stage judges the top alone, where the path keeps +0.9 ps.
 
+Trial G1: guards around near-critical held wires
+-------------------------------------------------
+
+The cure for the flat miss of run R6 (commit 351a308): before the route, the stage collects the nets of
+every setup path at SS with less than 20 ps to spare (up to 20 paths an endpoint, on the release 1.0
+sign-off extraction with estimates under the new nets), and the route gives their held wires guards on
+M4 and above, each merged rectangle grown by the layer's pitch. A changed net then keeps at least one
+free track between itself and such a wire. Guards within two pitches of a changed net's pin on a block
+or a port are left out. The trial ran the stage alone on a copy of run R6's build, on run R6's release 1.0
+top and sign-off extraction:
+
+::
+
+   eco: 172 nets on setup paths under 20 ps at SS are guarded in the route
+   eco: 18 cells added, 0 resized, 0 moved, 0 removed, 38 nets to route
+   eco route round 1: 255 guards around the held wires of 172 nets
+   eco route round 1: 38 nets routed in 3.5 min, 0 router markers, 239 markers in the region, 0 new, check 0.7 min
+   eco route: 38 nets routed in 1 rounds and 5.0 min, 35736 held wires unchanged, markers in the region 239 before and 239 after
+   eco after:  ss setup 1.8 ps, hold 23.7 ps; ff setup 154.0 ps, hold 2.6 ps; slew violations 0, capacitance violations 0
+
+``make flat-timing`` on the changed top then gave FLAT PASS in both modes at SS and FF: setup +0.9 ps
+at SS (``cc_req_data[11]`` to ``u_cull_fanout/cull_data[11]``, a release 1.0 path), hold +2.3 ps at FF,
+and ``cc_req_valid`` to ``u_cull_fanout/cull_valid`` back at +1.0 ps, as on the release 1.0 top. The
+smallest slice budget margin is 0.2 ps (the minimum output delay of ``cull_credit`` on u_slice0; 0.3 ps
+on the release 1.0 top). The stage's own setup figure went from +0.9 to +1.8 ps.
+
+Run R7
+------
+
+Release run R7 (a clean clone of 351a308, *Release runs R0 to R7*) rebuilt run R6's release 1.0 top byte
+for byte, and its ECO stage gave trial G1's figures and a ``final.odb`` equal to trial G1's byte for byte:
+18 cells added, 38 nets routed in one round, 35,736 held wires unchanged, 239 markers in the changed
+region before and after, setup +1.8 ps at SS and hold +2.6 ps at FF on the layout's extraction. Sign-off
+gave SIGNOFF PASS ``ocu_cluster_eco`` (31 passed) with setup +1.9 ps at SS and hold +2.6 ps at FF, and
+every own check passed on the changed top, flat timing with +0.9 ps at SS and +2.3 ps at FF.
+
 Not checked
 -----------
 
-- No release run: the figures above come from trials on a copy of release run R3's build and from run
-  R6, which was continued on its build at another commit.
+- Trial G1 and run R7 ran on run R6's release 1.0 top only; the guards were not tried on run R3's top.
 - The stage routes a release 1.0 net that gains a load in full, and does not judge flat timing, which
-  let the 0.1 ps miss of run R6 through.
+  let the 0.1 ps miss of run R6 through. Since trial G1 the route keeps a track away from the held wires
+  of near-critical nets on M4 and above; on M2 and M3, and for nets with 20 ps or more to spare, a
+  changed net may still run beside a held wire.
 - The stage's own judges were seen to fail only on new markers (trial 2). A changed held wire, an
   unrouted net and negative slack after the route were not met.
 - The stage's "start" figures are taken from run R3's ECO stage, not measured in the stage.

@@ -269,6 +269,40 @@ is left free.
      - 0
      - 0 new in the changed region; 0 (decks)
      - 4,842.7
+   * - release 1.1 ECO, trial G1
+     - 351a308
+     - ocu_cluster_eco
+     - ECO stage on a copy of run R6's build with guards around 172 near-critical held nets; sign-off
+       and flat timing pass
+     - +1.9 (sign-off), +0.9 (flat)
+     - 0
+     - +2.6 (sign-off), +2.3 (flat)
+     - 0
+     - 0 new in the changed region; 0 (decks)
+     - 4,842.7
+   * - release run R7, release 1.0 part
+     - 351a308
+     - ocu_slice, ocu_cluster
+     - clean clone; every database of both levels equals run R6's; SIGNOFF PASS at both levels, also
+       with --release; every own check passes
+     - +40.9 / +1.8 (sign-off)
+     - 0
+     - +6.3 / +11.7 (sign-off)
+     - 0
+     - 0 (router and decks)
+     - 1,951.9 / 4,840.2
+   * - release run R7, release 1.1 part
+     - 351a308
+     - ocu_cluster_eco
+     - ECO stage: 18 cells added, 38 nets routed, no new router marker; SIGNOFF PASS; every own check
+       passes; hand-off written
+     - +1.9 (sign-off), +0.9 (flat)
+     - 0
+     - +2.6 (sign-off), +2.3 (flat)
+     - 0
+     - 0 new in the changed region; 0 (decks)
+     - 4,842.7
+
 .. toctree::
 
    first_synthesis

@@ -1,4 +1,4 @@
-Release runs R0 to R6
+Release runs R0 to R7
 =====================
 
 Each run is one ``make signoff`` from a clean clone with an empty ``build/``, an empty HOME and
@@ -352,3 +352,85 @@ should then judge flat timing as well.
 
 Run R6 is not a release run of release 1.1: it started from a clean clone of f46b3b8 and was continued
 at ed5a204 on the same build, and its flat timing of the changed top misses by 0.1 ps.
+
+Run R7: commit 351a308, the release run of release 1.1
+-------------------------------------------------------
+
+Run R7 is one ``make signoff`` from a clean clone of commit 351a308, whose only change against run R6's
+flow is the guards of release 1.1's ECO route (*Release 1.1 ECO on the final top*, trial G1). It started
+at 20:05:02 and ended at 23:07:42 (3 h 3 min) with exit status 0. ``signoff run --release`` of the
+slice and of the release 1.0 top ran beside it, each once its level's final databases were written.
+
+Release 1.0 came out as in run R6: every ``.odb`` of both levels from the floorplan to ``final.odb``, and
+both ``final.def`` files, are byte for byte run R6's, except the two ``8_global_route.odb`` files, which
+differ in bytes as between runs R1 and R3; the SPEF files differ only in their date line. The top's ECO stage took the path with new cells again (10 buffers, 8 swaps, 17 nets,
+431 markers before and 430 after) and gave the figures of run R6's release 1.0 table above.
+
+::
+
+   SIGNOFF PASS ocu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ocu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT PASS func SS / func FF / shift SS / shift FF
+   CLOCK PASS func SS / func FF / shift SS / shift FF
+   SHARES PASS
+   RESET PASS
+   scan checks: 4 passed, 0 failed (slice); 20 passed, 0 failed (top)
+   floorplan and scan checks: 1327 passed, 0 failed
+
+Release 1.1's ECO stage on that top:
+
+::
+
+   eco before repair: ss setup 1.1 ps, hold -20.1 ps; ff setup 154.0 ps, hold -20.9 ps; slew violations 0, capacitance violations 0
+   eco after repair: ss setup 1.1 ps, hold 23.6 ps; ff setup 154.0 ps, hold 4.5 ps; slew violations 0, capacitance violations 0
+   eco: 172 nets on setup paths under 20 ps at SS are guarded in the route
+   eco: 18 cells added, 0 resized, 0 moved, 0 removed, 38 nets to route
+   eco route round 1: 255 guards around the held wires of 172 nets
+   eco route round 1: 38 nets routed in 4.5 min, 0 router markers, 239 markers in the region, 0 new, check 0.8 min
+   eco route: 38 nets routed in 1 rounds and 6.4 min, 35736 held wires unchanged, markers in the region 239 before and 239 after
+   eco after:  ss setup 1.8 ps, hold 23.7 ps; ff setup 154.0 ps, hold 2.6 ps; slew violations 0, capacitance violations 0
+   SIGNOFF PASS ocu_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PARTIAL ocu_cluster_eco_bench_1_0 (not signed off): 2 passed; open: bench
+   FLAT PASS func SS / func FF / shift SS / shift FF
+   CLOCK PASS func SS / func FF / shift SS / shift FF
+   SHARES PASS
+   RESET PASS
+   scan checks: 4 passed, 0 failed (slice); 20 passed, 0 failed (top)
+   floorplan and scan checks: 1327 passed, 0 failed
+
+The changed top's ``final.odb`` equals trial G1's byte for byte. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run R7, changed top
+   * - setup at SS / hold at FF, sign-off (ps)
+     - +1.9 / +2.6 (worst hold: the new scan link ``answer_count[80]`` to ``draw_speculate_disable``)
+   * - flat setup at SS / hold at FF (ps)
+     - +0.9 (``cc_req_data[11]`` to ``u_cull_fanout/cull_data[11]``) / +2.3
+   * - ``cc_req_valid`` to ``u_cull_fanout/cull_valid``, flat at SS (ps)
+     - +1.0 (-0.1 in run R6)
+   * - smallest slice budget margin (ps)
+     - 0.2 (``cull_credit`` minimum output delay of u_slice0)
+   * - worst crossing hold (ps)
+     - +25.3
+   * - slice clock pins at SS / FF (ps)
+     - 169.8 to 172.4 / 105.2 to 107.4
+   * - skew at SS / FF, largest insertion (ps)
+     - 72.2 / 47.4, 424.8
+   * - hold buffers / SLVT, top
+     - 7.48% / 18.04%
+   * - cell area, top (um2)
+     - 4,842.7
+
+``make eco-handoff`` on the same build wrote the 24 views with the changed top::
+
+   build/handoff/manifest.txt: 24 files, commit 351a3085765a, working tree clean
+
+``signoff run --release`` on run R7's build, each in a folder of its own:
+
+::
+
+   SIGNOFF PASS ocu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ocu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -9,10 +9,10 @@ of the top `ocu_cluster`, 20 SRAMs in all.
 
 ![routed cluster below M7](runs/ocu_cluster_eco_final.png)
 
-The routed cluster of run R6's changed top (release 1.1's ECO on the release 1.0 top of that build),
-drawn from its GDS with V6 to M9 left out: the cells and the signal routing on M1 to M6 of the four slices
-around the spine, with the slices' M5 and M6 straps. The top's own signals on M7 and the M7 to M9 power
-straps over the die are not drawn (`runs/ocu_cluster_final.png` shows the whole GDS of release run R3).
+The routed cluster of release run R7's changed top (release 1.1, commit 351a308), drawn from its GDS
+with V6 to M9 left out: the cells and the signal routing on M1 to M6 of the four slices around the spine,
+with the slices' M5 and M6 straps. The top's own signals on M7 and the M7 to M9 power straps over the die
+are not drawn (`runs/ocu_cluster_final.png` shows the whole GDS of release run R3).
 
 The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`doc/interface.rst`), the
 *Design plan* with floorplan and clocking (`doc/plan.rst`), the *Design review* table and the
@@ -20,24 +20,36 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 
 ## Status
 
-Release 1.1, which adds `speculate_disable` (bit 2 of configuration register 0x0) as a functional ECO on
-release 1.0's final top, is not signed off (*Release 1.1* in `doc/`). Its latest full build is run R6,
-a clean clone of f46b3b8 that was continued at ed5a204 on the same build (runs/release_runs.rst). There
-release 1.1's ECO stage added 18 cells, routed 38 nets with every other wire held and added no router
-marker in the changed region, and `signoff run` gave **SIGNOFF PASS ocu_slice**, **SIGNOFF PASS
-ocu_cluster** and **SIGNOFF PASS ocu_cluster_eco** (setup +0.9 ps at SS, hold +2.6 ps at FF), also with
-`signoff run --release`. Every own
-check passed on both tops except the flat timing of the changed top, which misses by 0.1 ps at SS on a
-release 1.0 input path that a rerouted net couples to (`signoff/pending`, `eco_flat_timing`). Seven
-runs of the unchanged release 1.0 bench fail on the patched RTL, as the amended specification requires,
-and stand in `signoff/pending` (*Design review*, E6). A release run, one `make signoff` from a clean
-clone at a commit that cures the flat miss, is still to be made.
+Release 1.1 is commit 351a308 (*Release 1.1* in `doc/`). It adds `speculate_disable` (bit 2 of
+configuration register 0x0) as a functional ECO on release 1.0's final top, with the frozen release 1.0
+sources, patches in `eco/` and a scripted ECO stage. One `make signoff` from a clean clone of that commit
+(release run R7, runs/release_runs.rst, 3 h 3 min, exit status 0) builds release 1.0 and the ECO and gives
+**SIGNOFF PASS ocu_slice**, **SIGNOFF PASS ocu_cluster** and **SIGNOFF PASS ocu_cluster_eco**, and every
+one of the project's own checks passes on both tops. `signoff run --release` on that build gave SIGNOFF
+PASS for ocu_slice and ocu_cluster; its result on ocu_cluster_eco is in runs/release_runs.rst.
+`make eco-handoff` wrote the 24 views with the changed top. Seven runs of the unchanged release 1.0 bench
+fail on the patched RTL, as the amended specification requires, and stand in `signoff/pending`
+(*Design review*, E6).
+
+Figures of release 1.1, from run R7 (the changed top; the slice is release 1.0's):
+
+| figure | run R7 |
+|---|---|
+| cells added / resized / moved / removed | 18 / 0 / 0 / 0 (4 registers, 13 gates, 1 hold buffer; goal at most 25 / 0 / 0 / 0) |
+| nets routed again | 38 (goal at most 47); 35,736 other wires held word for word |
+| router markers in the changed region | 239 before, 239 after |
+| setup at SS / hold at FF, sign-off | +1.9 ps / +2.6 ps (release 1.0 top of the same build: +1.8 / +11.7 ps) |
+| flat setup at SS / hold at FF | +0.9 ps / +2.3 ps, every slice budget met, smallest margin 0.2 ps |
+| worst crossing hold | +25.3 ps |
+| skew at SS / FF, largest insertion | 72.2 / 47.4 ps, 424.8 ps (estimates: SRAM views are typical only) |
+| hold buffers / SLVT, top | 7.48% / 18.04% |
 
 Clean builds of release 1.0's scripts made later no longer give run R3's databases: from the slice's
-placement on they give another layout, equal between those builds, for reasons not found. Its routed
-top needed the ECO stage's repair path with new cells, whose route left new markers, and commit ed5a204
-routes that path with release 1.1's route procedure. Release 1.0 then passed again on run R6's build, with
-setup +1.8 ps at the top (+0.3 ps flat).
+placement on they give another layout, equal between those builds (runs R4 to R7), for reasons not
+found. Its routed top needs the ECO stage's repair path with new cells, and commit ed5a204 routes that
+path with release 1.1's route procedure. Release 1.0 then passes on those builds too, with setup +1.8 ps
+at the top (+0.3 ps flat). The ECO route keeps changed nets a track away from held wires on setup paths
+with less than 20 ps (commit 351a308), which cured a flat miss of 0.1 ps in run R6.
 
 Release 1.0 is commit 1594d1e (*Release 1.0* in `doc/`). One `make signoff` from a clean clone of that
 commit (release run R3, runs/release_runs.rst) builds both levels from the RTL to GDS at 1.0 GHz and
@@ -98,10 +110,10 @@ and the depth-result port registers. The placed counts add the clock trees, the 
 slice, 4,247 in the spine) and the repeaters. No logic was added or removed to reach a size.
 
 Open:
-- release 1.1 is not signed off: the flat timing of the changed top misses by 0.1 ps at SS in run R6
-  (`eco_flat_timing`), and no clean build at one commit has run it;
-- clean builds no longer repeat run R3's slice placement, and the builds that they give have little
-  setup margin at the top (+1.8 ps in sign-off, +0.3 ps flat, in run R6);
+- margins are thin on the rebuilt layout: release 1.1's top has setup +1.9 ps (sign-off) and +0.9 ps
+  (flat), hold +2.6 ps (sign-off), and a slice budget margin of 0.2 ps, in run R7;
+- clean builds no longer repeat run R3's slice placement (see Status);
+- seven runs of the release 1.0 bench on the patched RTL (E6, `signoff/pending`);
 - global route on the top: repair_design can stop in its own legalisation (DPL-0036) on a repeater that
   it puts over a slice. No release run met it. The stage then legalises with a longer reach and runs
   the repair again; this path was seen in a partial run only (runs/signoff_e2e.rst);
