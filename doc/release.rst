@@ -211,9 +211,11 @@ changed layout's own extraction gave setup +1.8 ps at SS and hold +2.6 ps at FF.
 setup paths with less than 20 ps at SS (255 guards on M4 and above), which cured the flat miss of run R6
 (*Release 1.1 ECO on the final top*, trial G1). The changed top equals trial G1's byte for byte.
 
-``signoff run --release`` on run R7's build gave SIGNOFF PASS ``ocu_slice`` (29 passed) and SIGNOFF PASS
-``ocu_cluster`` (30 passed); for ``ocu_cluster_eco`` see *Release runs R0 to R7*. The configuration of
-the release 1.0 bench on the patched RTL holds the bench only and cannot run in release mode.
+``signoff run --release`` on run R7's build gave SIGNOFF PASS ``ocu_slice`` (29 passed), SIGNOFF PASS
+``ocu_cluster`` (30 passed) and SIGNOFF PASS ``ocu_cluster_eco`` (31 passed), the changed top with the
+mutant bars met by the patched bench alone (survivors 7, 29 and 94, as for release 1.0, *Mutants and
+their survivors*). The configuration of the release 1.0 bench on the patched RTL holds the bench only
+and cannot run in release mode.
 
 Listed and open:
 

@@ -434,3 +434,13 @@ The changed top's ``final.odb`` equals trial G1's byte for byte. Its figures:
 
    SIGNOFF PASS ocu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS ocu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ocu_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+In release mode the mutant check of the changed top counts the patched bench alone; its survivors are
+7, 29 and 94, those of release 1.0. Release 1.1 is signed off by run R7: SIGNOFF PASS for the slice, the
+release 1.0 top and the changed top, in normal and in release mode, with every own check passing on both
+tops. The seven runs of the release 1.0 bench on the patched RTL stay in ``signoff/pending`` (E6).
+
+``signoff run --record`` on the changed top of run R7 (SIGNOFF PASS ``ocu_cluster_eco``, 30 passed, record
+not applicable) renewed its rows in ``runs/signoff.csv``, which held trial 5's figures on run R3's top:
+setup 1.871 ps, hold 2.552 ps, cell area 4,842.7 um2, wire length 251,474 um, power 180.844 mW.

@@ -21,18 +21,18 @@ ocu_cluster_eco,bench_cull_latency_updates_cycles,18
 ocu_cluster_eco,bench_cull_rate_pct,100
 ocu_cluster_eco,bench_cull_rate_updates_pct,51.1
 ocu_cluster_eco,bench_sample_rate_pct,99.7
-ocu_cluster_eco,cell_area_um2,4793.04
+ocu_cluster_eco,cell_area_um2,4842.7
 ocu_cluster_eco,core_area_um2,42687.7
 ocu_cluster_eco,die_area_um2,43596.7
 ocu_cluster_eco,excepted_endpoints,0
 ocu_cluster_eco,exceptions,2
-ocu_cluster_eco,hold_slack_ns,0.005061
+ocu_cluster_eco,hold_slack_ns,0.002552
 ocu_cluster_eco,period_ns,1
-ocu_cluster_eco,power_mw,180.892
-ocu_cluster_eco,setup_slack_ns,0.015865
+ocu_cluster_eco,power_mw,180.844
+ocu_cluster_eco,setup_slack_ns,0.001871
 ocu_cluster_eco,synth_cells,27234
 ocu_cluster_eco,timed_endpoints,24984
-ocu_cluster_eco,wire_length_um,247624
+ocu_cluster_eco,wire_length_um,251474
 ocu_slice,bench_cull_latency_cycles,7
 ocu_slice,bench_cull_latency_updates_cycles,18
 ocu_slice,bench_cull_rate_pct,100

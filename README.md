@@ -21,17 +21,18 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 ## Status
 
 Release 1.1 is commit 351a308 (*Release 1.1* in `doc/`). It adds `speculate_disable` (bit 2 of
-configuration register 0x0) as a functional ECO on release 1.0's final top, with the frozen release 1.0
-sources, patches in `eco/` and a scripted ECO stage. One `make signoff` from a clean clone of that commit
+configuration register 0x0) as a functional ECO on release 1.0's final top: release 1.0's RTL and
+constraints stay frozen (its flow scripts too, apart from the route of the top's ECO stage), and the
+change is patches in `eco/` and a scripted ECO stage. One `make signoff` from a clean clone of that commit
 (release run R7, runs/release_runs.rst, 3 h 3 min, exit status 0) builds release 1.0 and the ECO and gives
 **SIGNOFF PASS ocu_slice**, **SIGNOFF PASS ocu_cluster** and **SIGNOFF PASS ocu_cluster_eco**, and every
 one of the project's own checks passes on both tops. `signoff run --release` on that build gave SIGNOFF
-PASS for ocu_slice and ocu_cluster; its result on ocu_cluster_eco is in runs/release_runs.rst.
+PASS for ocu_slice, ocu_cluster and ocu_cluster_eco.
 `make eco-handoff` wrote the 24 views with the changed top. Seven runs of the unchanged release 1.0 bench
 fail on the patched RTL, as the amended specification requires, and stand in `signoff/pending`
 (*Design review*, E6).
 
-Figures of release 1.1, from run R7 (the changed top; the slice is release 1.0's):
+Figures of release 1.1, from run R7 at commit 351a308 (the changed top; the slice is release 1.0's):
 
 | figure | run R7 |
 |---|---|
@@ -138,7 +139,8 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CI took 23.6 minutes on a
+the view source changes, because their digests include the paths of the views. CI took 27.8 minutes on a
+clean clone of commit 8dd05e8 with an empty HOME while two sign-off runs shared the machine, 23.6 minutes on a
 clean clone of commit 34b0557 with an empty HOME while a sign-off run shared the machine, 26 minutes on
 f46b3b8 beside a release run, and 22.6 minutes on 1ee2798 with nothing else running. Before the function checks of release 1.1 were added it took 18.7 minutes on
 1594d1e under a similar load and 15.2 minutes on 83c8053 with the machine to itself.
