@@ -63,7 +63,7 @@
       "+test=predicate +seed=8",
       "+test=backpressure +seed=9",
       "+test=vectors",
-      "+test=random +seed=10 +cluster=2"
+      "+test=speculate +seed=12 +cluster=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,6 +55,7 @@ module ocu_cluster
   logic [DRAW_ID_BITS-1:0]     draw_id;
   logic [BV_BITS-1:0]          draw_bv;
   logic                        draw_predicated;
+  logic                        draw_speculate_disable;
   logic                        qbegin_valid;
   logic [SLOT_BITS-1:0]        qbegin_slot;
   logic                        qend_valid;
@@ -107,6 +108,7 @@ module ocu_cluster
     .draw_id             (draw_id),
     .draw_bv             (draw_bv),
     .draw_predicated     (draw_predicated),
+    .draw_speculate_disable (draw_speculate_disable),
     .qbegin_valid        (qbegin_valid),
     .qbegin_slot         (qbegin_slot),
     .qend_valid          (qend_valid),
@@ -171,6 +173,7 @@ module ocu_cluster
     .draw_id             (draw_id),
     .draw_bv             (draw_bv),
     .draw_predicated     (draw_predicated),
+    .draw_speculate_disable (draw_speculate_disable),
     .qbegin_valid        (qbegin_valid),
     .qbegin_slot         (qbegin_slot),
     .qend_valid          (qend_valid),

@@ -17,6 +17,7 @@ module ocu_cmd_decode
   output logic [DRAW_ID_BITS-1:0] draw_id,
   output logic [BV_BITS-1:0]      draw_bv,
   output logic                    draw_predicated,
+  output logic                    draw_speculate_disable,
   output logic                    qbegin_valid,
   output logic [SLOT_BITS-1:0]    qbegin_slot,
   output logic                    qend_valid,
@@ -46,6 +47,9 @@ module ocu_cmd_decode
   logic [BV_BITS-1:0]      head_bv;
   logic [SLOT_BITS-1:0]    head_slot;
 
+  logic                    speculate_write;
+  logic                    speculate_disable;
+
   logic                    wait_draw;
   logic                    wait_qbegin;
   logic                    wait_qend;
@@ -54,6 +58,7 @@ module ocu_cmd_decode
   logic [DRAW_ID_BITS-1:0] wait_id;
   logic [BV_BITS-1:0]      wait_bv;
   logic                    wait_predicated;
+  logic                    wait_speculate_disable;
   logic [SLOT_BITS-1:0]    wait_slot;
 
   // port register; only the fields that some command uses are kept
@@ -102,6 +107,18 @@ module ocu_cmd_decode
     config_value <= port_low[1:0];
   end
 
+  // speculate_disable acts on draws, so it is written when the CONFIG_WRITE leaves the port
+  // register, in command order; every draw is stamped with it as it leaves the port register
+  assign speculate_write = port_valid & (port_op == OP_CONFIG_WRITE) & (port_address == REG_CULL_CONTROL);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      speculate_disable <= 1'b0;
+    end else if (speculate_write) begin
+      speculate_disable <= port_low[2];
+    end
+  end
+
   // decode register, the head of the queue to the predicate block
   assign head_valid = draw_valid | qbegin_valid | qend_valid;
   assign head_leaves = (draw_valid & draw_ready) | qbegin_valid | (qend_valid & qend_ready);
@@ -131,11 +148,13 @@ module ocu_cmd_decode
         draw_id <= wait_id;
         head_bv <= wait_bv;
         draw_predicated <= wait_predicated;
+        draw_speculate_disable <= wait_speculate_disable;
         head_slot <= wait_slot;
       end else begin
         draw_id <= port_low;
         head_bv <= port_bv;
         draw_predicated <= port_predicated;
+        draw_speculate_disable <= speculate_disable;
         head_slot <= port_slot;
       end
     end
@@ -173,6 +192,7 @@ module ocu_cmd_decode
       wait_id <= port_low;
       wait_bv <= port_bv;
       wait_predicated <= port_predicated;
+      wait_speculate_disable <= speculate_disable;
       wait_slot <= port_slot;
     end
   end

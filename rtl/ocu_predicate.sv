@@ -13,6 +13,7 @@ module ocu_predicate
   input  logic [DRAW_ID_BITS-1:0]    draw_id,
   input  logic [BV_BITS-1:0]         draw_bv,
   input  logic                       draw_predicated,
+  input  logic                       draw_speculate_disable,
 
   input  logic                       qbegin_valid,
   input  logic [SLOT_BITS-1:0]       qbegin_slot,
@@ -71,6 +72,7 @@ module ocu_predicate
 
   logic d1_valid;
   logic d1_predicated;
+  logic d1_speculate_disable;
   logic [DRAW_ID_BITS-1:0] d1_id;
   logic [BV_BITS-1:0] d1_bv;
 
@@ -126,6 +128,7 @@ module ocu_predicate
 
   always_ff @(posedge clk) begin
     d1_predicated <= draw_predicated;
+    d1_speculate_disable <= draw_speculate_disable;
     d1_id <= draw_id;
     d1_bv <= draw_bv;
   end
@@ -141,7 +144,8 @@ module ocu_predicate
 
   always_ff @(posedge clk) begin
     d2_predicated <= d1_predicated;
-    d2_open <= |open;
+    // a draw under speculate_disable is decided as if a slot were open
+    d2_open <= |open | d1_speculate_disable;
     d2_id <= d1_id;
     d2_bv <= d1_bv;
     d2_match <= {search_younger, search_match};
