@@ -23,7 +23,6 @@ help:
 	@echo "all:   signoff (both levels from the sources, the sign-off command in full, the own checks)"
 	@echo "views: handoff handoff-files handoff-manifest-fault (both levels' final views in build/handoff, HANDOFF_FLOW for another run)"
 	@echo "model: model model-seeds"
-	@echo "1.1:   eco-sources eco-synth eco-top eco-gds eco-images eco-checks eco-handoff (the functional ECO on release 1.0's final top)"
 
 # flow settings
 
@@ -372,12 +371,12 @@ CLUSTER_ECO_SPEF := $(if $(CLUSTER_ECO_PARASITICS),$(CLUSTER_ECO_PARASITICS)/SS.
 cluster-eco: cluster-route
 	$(STAGE) $(CLUSTER)/9_eco.odb $(CLUSTER)/9_eco.log \
 	  $(CLUSTER)/9_route.odb $(CLUSTER_ECO_SPEF) $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/eco.tcl flow/layout_check.tcl \
-	  eco/route.tcl eco/route_round.tcl eco/region_check.tcl -- \
+	  flow/eco_route/route.tcl flow/eco_route/route_round.tcl flow/eco_route/region_check.tcl -- \
 	  $(call tcl_stage,ocu_cluster,$(CLUSTER_ROUTE) FLOW_ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) FLOW_ECO_PARASITICS=$(CLUSTER_ECO_PARASITICS),flow/eco.tcl)
 
 # The ECO stage stops the chain when its repair leaves layout markers that the routed database did not
-# have. Changed nets are routed by release 1.1's route procedure in eco/, since the stage's own route
-# beside held wires left such markers (ECO stage record).
+# have. Changed nets are routed in rounds with every other wire held (flow/eco_route), since a route
+# beside held wires in one session left such markers (ECO stage record).
 cluster-final: cluster-eco
 	$(STAGE) $(CLUSTER)/final.odb $(CLUSTER)/final.log \
 	  $(CLUSTER)/9_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/libraries.tcl flow/stage_report.tcl flow/finish.tcl -- \
@@ -507,87 +506,11 @@ ci:
 ci-function:
 	signoff run signoff/ocu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice
 	signoff run signoff/ocu_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/ocu_cluster_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster_eco
-	signoff run signoff/ocu_cluster_eco_bench_1_0.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_cluster_eco_bench_1_0
 
 ci-early: slice-place cluster-place
 	signoff run signoff/ocu_slice.toml --early $(SLICE)/6_place.odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/ocu_slice.early
 	signoff run signoff/ocu_cluster.toml --early $(CLUSTER)/6_place.odb -D slice_views=$(SLICE_VIEW_DIR) -j $(SIGNOFF_CORES) \
 	  --out $(CI_BUILD)/ocu_cluster.early
-
-# release 1.1: the speculation disable bit as a functional ECO on release 1.0's final top
-
-# The frozen RTL and bench stay as they are. make copies them and applies the patches in eco/.
-ECO := $(FLOW_BUILD)/ocu_cluster_eco
-ECO_SOURCES := build/eco/src
-ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(CLUSTER_RTL))
-
-.PHONY: eco-sources eco-synth
-
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp --parents $(CLUSTER_RTL) tb/ocu_tb.sv $(ECO_SOURCES)/
-	patch -s -p1 -d $(ECO_SOURCES) < eco/rtl.patch
-	if [ -f eco/tb.patch ]; then patch -s -p1 -d $(ECO_SOURCES) < eco/tb.patch; fi
-
-eco-synth: eco-sources
-	$(STAGE) $(ECO)/synth.v $(ECO)/synth.log $(ECO_RTL) flow/synthesis.mk flow/cluster/config.mk flow/cluster/canonicalize.tcl $(CLUSTER_SDC) -- \
-	  $(call synthesize,cluster,$(ECO_RTL),$(ECO))
-
-# The change is made on release 1.0's final top, with the sign-off run's extraction of that top for
-# the repair, so the top's sign-off run comes first.
-ECO_START := $(CLUSTER)/final.odb
-ECO_PARASITICS = $(SIGNOFF_BUILD)/ocu_cluster/parasitics
-ECO_HOLD_MARGIN ?= 4
-# setup slack at SS (ps) under which a held net's wires are kept a track away from the changed nets
-ECO_GUARD_SLACK ?= 20
-
-.PHONY: eco-top eco-gds eco-checks
-
-eco-top: eco-synth cluster-gds
-	$(STAGE) $(ECO)/final.odb $(ECO)/eco.log \
-	  $(ECO_START) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(SLICE_VIEWS) $(CLUSTER_SDC) \
-	  flow/libraries.tcl flow/stage_report.tcl eco/speculate_disable.tcl eco/route.tcl eco/route_round.tcl eco/region_check.tcl -- \
-	  $(call tcl_stage,ocu_cluster_eco,$(CLUSTER_ROUTE) ECO_START=$(ECO_START) ECO_PARASITICS=$(ECO_PARASITICS) \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GUARD_SLACK=$(ECO_GUARD_SLACK),eco/speculate_disable.tcl)
-
-eco-gds: eco-top slice-gds
-	$(STAGE) $(ECO)/final.gds $(ECO)/gds.log $(ECO)/final.def $(CLUSTER_LEFS) $(CELL_GDS) $(SLICE)/final.gds -- \
-	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	      --output $(ECO)/klayout.lyt --lef-files $(CLUSTER_LEFS) --reference-dir $(ECO) && \
-	    env GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=ocu_cluster -rd in_def=$(ECO)/final.def \
-	      -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO)/klayout.lyt \
-	      -rd out_file=$(ECO)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
-
-# the changed top below M7 (V6 to M9, which carry the straps, and the outline layers left out), as committed in runs/
-.PHONY: eco-images
-eco-images: eco-gds
-	mkdir -p build/images
-	$(PYTHON_EXE) flow/gds_image.py $(ECO)/final.gds build/images/ocu_cluster_eco_final.png 500 65,70,75,80,85,88,90,97,98,100,235
-
-# release 1.1's hand-off: the slice as in release 1.0, and the changed top
-.PHONY: eco-handoff
-eco-handoff: eco-gds
-	$(MAKE) --no-print-directory handoff HANDOFF_CLUSTER_DB=$(ECO)/final.odb HANDOFF_CLUSTER_GDS=$(ECO)/final.gds
-
-# the project's own checks on the changed top, in folders of their own
-ECO_MEASURE := build/measure_eco
-ECO_MEASURE_RUN ?= the run in $(ECO_MEASURE)
-ECO_SCAN := build/scan_eco
-
-eco-checks:
-	status=0; \
-	for check in flat-timing clock-report measure-tables cell-shares; do \
-	  $(MAKE) --no-print-directory $$check MEASURE=$(ECO_MEASURE) MEASURE_CLUSTER_DB=$(ECO)/final.odb \
-	    MEASURE_RUN="$(ECO_MEASURE_RUN)" || { echo "make eco-checks: $$check failed"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory reset-sim MEASURE=$(ECO_MEASURE) RESET_RTL="$(ECO_RTL)" || { echo "make eco-checks: reset-sim failed"; status=1; }; \
-	$(MAKE) --no-print-directory scan-sim SCAN=$(ECO_SCAN) SCAN_CLUSTER_DB=$(ECO)/final.odb || { echo "make eco-checks: scan-sim failed"; status=1; }; \
-	mkdir -p $(ECO_SCAN); \
-	$(MAKE) --no-print-directory check-floorplan SCAN=$(ECO_SCAN) CHECK_CLUSTER_DB=$(ECO)/final.odb || { echo "make eco-checks: check-floorplan failed"; status=1; }; \
-	exit $$status
 
 # sign-off: both levels rebuilt from the sources, the sign-off command in full on each, then the
 # project's own checks. Every step runs; the target fails if any of them failed.
@@ -602,11 +525,6 @@ signoff:
 	for check in flat-timing clock-report measure-tables cell-shares reset-sim scan-sim check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-gds || { echo "make signoff: the ECO stage failed"; status=1; }; \
-	signoff run signoff/ocu_cluster_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/ocu_cluster_eco || status=1; \
-	signoff run signoff/ocu_cluster_eco_bench_1_0.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_BUILD)/ocu_cluster_eco_bench_1_0 || status=1; \
-	$(MAKE) --no-print-directory eco-checks || { echo "make signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 
 # own measurements

@@ -2,9 +2,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift mode
-set_case_analysis 1 [get_ports scan_en]
-
 # port drive and load
 if {![info exists ::abstract_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -16,14 +13,17 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# the SRAMs have a typical view only, so their delays and their setup and hold checks get 10%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port but the clock and scan_en, at 40% of the period
-set inputs [get_ports {rst_n cluster_id[*] cc_req_valid cc_req_data[*] cc_vrd_ready cmd_valid cmd_data[*] fe_ready dr*_valid dr*_data[*] qr_ready scan_in[*]}]
+# every port but the clock, at 40% of the period
+set inputs [get_ports {rst_n scan_en cluster_id[*] cc_req_valid cc_req_data[*] cc_vrd_ready cmd_valid cmd_data[*] fe_ready dr*_valid dr*_data[*] qr_ready scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -40,7 +40,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # scan_en is left free so that shift paths get hold repair. Its functional budget of 600 ps binds no
-# setup path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+# setup path, because the functional mode holds it at 0 and the shift mode gives it the level's shift
+# budget (4,500 ps in the slice, 4,000 ps in the top).
 set_false_path -setup -from [get_ports scan_en]
 
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \

@@ -31,7 +31,8 @@ proc read_timing {parasitics} {
   read_sdc $::env(FLOW_SDC)
 
   # scan_en is left free so that shift paths get hold repair. Its functional budget binds no setup
-  # path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+  # path, because the functional mode holds it at 0 and the shift mode gives it the top's shift budget
+  # of 4,000 ps.
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -305,7 +306,7 @@ puts "eco: $added cells added, $resized resized or moved, $swapped swapped in pl
 if {[dict size $changed] == 0} {
   puts "eco: no net to route"
 } else {
-  source eco/route.tcl
+  source flow/eco_route/route.tcl
   set moving {}
   foreach inst [$block getInsts] {
     if {[changed_cell $inst]} {

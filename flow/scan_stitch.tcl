@@ -212,28 +212,10 @@ foreach bterm [$block getBTerms] {
     lappend failures "[$bterm getName] has no driver"
   }
 }
-# an ICG whose SE is held at 1 passes no clock edge in OpenSTA, so the flops behind the clock gates, and
-# the scan inputs that they drive, are left untimed here in the shift mode. Sign-off times them, and
-# every other endpoint must be constrained.
-set gated [dict create]
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  foreach clock_pin [[[$gate findITerm GCLK] getNet] getITerms] {
-    set flop [$clock_pin getInst]
-    if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    dict set gated [string map {\\ {}} [$flop getName]] 1
-    foreach load [[[$flop findITerm QN] getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        dict set gated [string map {\\ {}} [[$load getInst] getName]] 1
-      }
-    }
-  }
-}
 utl::teeStringBegin
 read_sdc $::env(FLOW_SHIFT_SDC)
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
 set log [utl::teeStringEnd]
-set untimed 0
 set endpoints 0
 foreach line [split $log \n] {
   if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
@@ -242,14 +224,9 @@ foreach line [split $log \n] {
     set endpoints 0
     lappend failures $line
   } elseif {$endpoints && [regexp {^\s+(\S+)$} $line -> pin]} {
-    if {[dict exists $gated [file dirname $pin]]} {
-      incr untimed
-    } else {
-      lappend failures "unconstrained endpoint $pin"
-    }
+    lappend failures "unconstrained endpoint $pin"
   }
 }
-puts "scan stitch: $untimed endpoints behind clock gates untimed in the shift mode"
 foreach failure $failures {
   puts "SCAN FAIL $failure"
 }

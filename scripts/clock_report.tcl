@@ -11,7 +11,6 @@ set skew_limit 100.0
 set insertion_limit 595.0
 
 set ::clock_tree_built 1
-lappend lines "clock gate test pins held at 0: [hold_clock_gate_tests]"
 read_sdc $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max

@@ -87,25 +87,6 @@ foreach net [list clk {*}[lmap slice $slices {string cat $slice /clk}]] {
 }
 set trees_built [expr {[llength $untreed] == 0}]
 
-# The kit's ICG has its rising CLK to GCLK arc only as the default of two conditional arcs, and OpenSTA
-# disables a default arc once another arc's condition holds, as SE = 1 makes it. The shift mode would
-# then bring no rising edge to the gated flops, so the ICG test pins are held at 0, which times the gates
-# as in the func mode.
-proc hold_clock_gate_tests {} {
-  set pins {}
-  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "SE"} {
-        lappend pins $pin
-      }
-    }
-  }
-  if {[llength $pins]} {
-    set_case_analysis 0 $pins
-  }
-  return [llength $pins]
-}
-
 # latency of a pin's rising clock edge in ps, midway between early and late, or empty
 proc clock_latency {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]

@@ -15,7 +15,6 @@ proc fail {message} {
 if {$trees_built} {
   set ::clock_tree_built 1
 }
-lappend lines "clock gate test pins held at 0: [hold_clock_gate_tests]"
 read_sdc $::env(MEASURE_SDC)
 if {$trees_built} {
   set_propagated_clock [all_clocks]

@@ -42,7 +42,6 @@ FLAT_LINES = {
 # lines that the tables do not use, each still read against a pattern
 FLAT_OTHER = (
     r"\S+: (database|parasitics|clock tree) .*", r"clocks propagated", r"clocks ideal, .*",
-    r"clock gate test pins held at 0: \d+",
     rf"u_slice\d: \d+ registers, mean clock arrival {NUMBER} ps", rf"slice clock pins: spread {NUMBER} ps, budget .*",
     r"not connected inside the slice, .*",
 )
@@ -53,7 +52,7 @@ CLOCK_LINES = {
     "flops": rf"(spine|u_slice\d) flops: earliest {NUMBER} ps at (\S+), latest {NUMBER} ps at (\S+)",
     "pin": rf"pin (\S+)(?: at \S+)?: {NUMBER} ps",
 }
-CLOCK_OTHER = (r"\S+: (database|parasitics|clock tree) .*", r"clock gate test pins held at 0: \d+")
+CLOCK_OTHER = (r"\S+: (database|parasitics|clock tree) .*",)
 
 
 class Missing(Exception):

@@ -441,7 +441,8 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # scan_en is left free so that shift paths get hold repair. Its functional budget binds no setup
-# path, because the functional mode holds it at 0 and the shift mode gives it 4,500 ps.
+# path, because the functional mode holds it at 0 and the shift mode gives it the top's shift budget
+# of 4,000 ps.
 set_false_path -setup -from [get_ports scan_en]
 
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10
