@@ -10,7 +10,9 @@ cluster runs on one clock, ``clk``, with one synchronous reset, ``rst_n``.
 This document gives what is seen at the ports of both levels and the outcome of every case in which two
 requests meet on one address or resource. Timing is stated in cycles of ``clk``. A transfer on a
 valid/ready interface happens in a cycle in which valid and ready are both high at the rising edge that
-ends it. "Cycle n" is the cycle that ends with rising edge n.
+ends it. A sender keeps valid high and its data unchanged until the transfer. The cluster does so on
+``cc_vrd_``, ``fe_`` and ``qr_``, and requires it on ``cc_req_``, ``cmd_`` and ``drK_``. "Cycle n" is the
+cycle that ends with rising edge n.
 
 Screen, clusters and slices
 ---------------------------
@@ -241,7 +243,7 @@ Commands take effect in the order in which they are accepted.
      - accepted and ignored
 
 Bits that a command does not use are ignored. A DRAW cannot go on while the ``fe_`` output has no room,
-and a QUERY_END while the retire queue holds 64 entries. The command path holds up to three DRAW,
+and a QUERY_END while the retire queue holds 64 entries, counting a result that waits for ``qr_`` as one. The command path holds up to three DRAW,
 QUERY_BEGIN or QUERY_END commands that wait (the decode register, one waiting entry and the port
 register), and ``cmd_ready`` is low while the waiting entry is taken. CONFIG_WRITE and
 SUMMARY_CLEAR never wait: they take effect when accepted, also ahead of waiting commands, since their
@@ -285,6 +287,11 @@ compare_greater and the summary epoch) is stamped on each request when it is acc
 tests that request under the stamped values. The spine keeps cull_enable and the tag; the compare
 direction and the epoch travel to the slices with the rest of the request.
 
+A change of compare_greater makes the summaries of the current epoch wrong for the new direction,
+because they tightened under the old one and updates of draws issued before the change can still arrive.
+cull_enable must therefore be 0 from the CONFIG_WRITE that changes compare_greater until 4 cycles after
+the next SUMMARY_CLEAR, and a driver writes cull_enable = 0 with the change.
+
 speculate_disable acts on draws, not on requests, and is ordered with them: every DRAW is decided under
 the value of the last CONFIG_WRITE to 0x0 accepted before it, and no write accepted after it changes its
 decision, whatever the backpressure on ``fe_``. A driver that writes 0x0 with bit 2 clear sees the
@@ -318,9 +325,17 @@ most one replay (kind 3) later, and never before its kind 2 verdict has been acc
 sends nothing on ``fe_``: the front end keeps a kind 2 draw pending until its replay arrives or the query
 result with its sequence number arrives on ``qr_`` with a zero sum. A nonzero sum means that exactly one
 replay follows for each such draw, possibly after the result. Replays leave in the order of the retires
-that caused them. A
-speculatively culled draw that gets no replay stays culled. The order of a replay relative to the verdicts
-of later draws, and among the replays of one retire, is free.
+that caused them. A speculatively culled draw that gets no replay stays culled.
+
+Sequence numbers repeat every 64 QUERY_END commands, so the cluster orders each result with sequence
+number S against the messages on ``fe_`` that carry S. A result leaves on ``qr_`` only after every kind 2
+verdict tagged with its query has been accepted on ``fe_``, and not while a replay tagged S of an earlier
+query has still to be accepted on ``fe_``. The front end must therefore take ``fe_`` without waiting for
+``qr_``, and ``fe_ready`` must not depend on ``cmd_ready`` or on ``qr_``. At most 34 kind 2 draws are
+pending at the front end: 16 in the speculation table, 16 released by a result that waits for ``qr_``, and
+2 whose replays wait in the ``fe_`` output registers. A replay whose kind 2 verdict has been accepted goes
+ahead of the verdicts that wait in the cluster, so replays never wait behind a stream of draws. The order
+among the replays of one retire is free.
 
 Depth-result beat (``drK_data``)
 --------------------------------
@@ -370,9 +385,11 @@ Every depth-test unit sends, for each query, the sample beats of that slot and t
 which may carry samples (a zero mask is allowed).
 
 Within one epoch and one compare direction, the depth-test unit's bounds of a tile only tighten (under
-compare less both bounds only fall, under compare greater they only rise). A request that still uses a
-tile's summary from before an update therefore culls less, never wrongly, which is why the order between
-an update and the requests in flight with it is left free (see Cases where requests meet).
+compare less both bounds only fall, under compare greater they only rise). While the compare direction
+stays the same, a request that still uses a tile's summary from before an update therefore culls less,
+never wrongly, which is why the order between an update and the requests in flight with it is left free
+(see Cases where requests meet). Bounds that tightened under one direction are looser under the other,
+so a change of direction within an epoch is safe only with culling off (see Configuration registers).
 
 Query result (``qr_data``)
 --------------------------
@@ -418,7 +435,8 @@ The retire queue holds up to 64 ended queries in QUERY_END order, each with its 
 a 6-bit retire sequence number. The sequence number counts QUERY_END commands modulo 64, from 0 after
 reset. The head of the queue retires as follows:
 
-1. The spine asks every slice for the head's slot.
+1. The spine asks every slice for the head's slot, once no depth-result port register in the spine
+   holds a sample beat of that slot.
 2. Each slice answers once the slot's end flag is set and no beat of that slot is in its pipeline. The
    answer is the slot's count, and the readout leaves the slot reading zero and its end flag clear.
    A readout takes the count memory's read port for one cycle, which costs the slice's depth-result
@@ -426,6 +444,10 @@ reset. The head of the queue retires as follows:
 3. Once all four answers are in and ``qr_`` can take the result, the spine sends the sum on ``qr_``, writes
    the volume's visibility bit (1 when the sum is nonzero), pops the queue and resolves the speculation
    table entries tagged with the head's sequence number: sum zero releases them, sum nonzero replays them.
+   The retire waits while a kind 2 verdict tagged with the head's sequence number, or a replay tagged with
+   that number, has still to be accepted on ``fe_``, and while a draw in its decision can still be culled
+   speculatively under that number. A retire with replays to send also waits until the replays of
+   earlier retires have left the table.
 
 A retire request for a slot whose end beat has not arrived waits for it. The retire order is the order of
 the QUERY_END commands, whatever order the end beats arrive in. At most one query result leaves every two
@@ -433,8 +455,10 @@ cycles.
 
 The front end reuses a slot only after the query result of its previous use has been accepted on ``qr_``.
 A QUERY_END for an open slot therefore never finds the retire queue full (at most 63 other slots can be
-queued); the queue fills only when QUERY_END commands arrive for slots that are not open, which the
-cluster accepts and queues like any other.
+queued or have a result waiting for ``qr_``); the queue fills only when QUERY_END commands arrive for slots
+that are not open, which the cluster accepts and queues like any other. A result that waits for ``qr_``
+counts as a queue entry, so that a sequence number is given out again only after the result that carried
+it has been accepted.
 
 Predicated draws
 ----------------
@@ -458,7 +482,7 @@ culled speculatively, because a later replay would put its samples after that qu
 is sent back for rendering (replayed) only when no query was open at its decision, and its replayed samples
 count toward no query: the depth-test units send the replayed draw's results with sample_valid low. A draw whose decision overlaps the retire of its query S takes that
 retire's result directly: render when the sum is nonzero, cull (final) when it is zero. No table entry is
-written for it, and no entry is ever left tagged with a sequence number that has retired.
+written for it, and no entry ever waits for a retire that has already happened.
 
 Reset
 -----
@@ -474,6 +498,10 @@ traffic that the reset clears. The reset clears:
   read zero);
 * the configuration registers and the summary epoch to their reset values;
 * every visibility bit to 1, including the groups behind clock gates, whose gates are enabled during reset.
+
+A reset ends every kind 2 draw that the front end holds with neither a release nor a replay, and the
+sequence numbers start again from 0. The front end must therefore be reset with the cluster, or render
+the draws that it holds, before it sends commands after the reset.
 
 After the last cycle with ``rst_n`` low, ``cc_req_ready``, ``cmd_ready`` and every ``drK_ready`` rise within
 4 cycles, and a transfer offered in the first cycle after the reset is taken as soon as its ready is high.
@@ -501,7 +529,8 @@ Cases where requests meet
    * - update and cull read of one tile
      - A request accepted on ``cc_req_`` in cycle n sees every update accepted on ``drK_`` in cycle n - 300
        or earlier. For a later update the order is free: the request uses the tile's summary from before
-       or after it.
+       or after it. An update takes effect at one point of the request order: every request accepted
+       after one that used it uses it too.
    * - two updates to one tile
      - The later one on ``drK_`` wins, for the bank and for every request that sees both.
    * - two updates to one word
@@ -513,14 +542,17 @@ Cases where requests meet
    * - retire readout and the slot's end beat
      - The readout waits for the end beat and includes it.
    * - sample beat after the end beat
-     - Counted with the same query if it comes before the readout, else with the next.
+     - Counted with the same query if it comes before the readout, else with the next. The readout waits
+       for such beats while they are in the cluster, so a stream of them delays the result.
    * - configuration write in flight
      - A request accepted 4 or more cycles after the CONFIG_WRITE uses the new values; one accepted in the
        same cycle or earlier uses the old ones; in between either, but one configuration for all slices.
    * - summary clear in flight
      - As in Summary clear.
    * - draw and the retire of its query
-     - The draw takes the retire's result.
+     - A draw culled speculatively before the retire commits holds the retire until its kind 2 verdict
+       has been accepted, and the retire then releases or replays it. A draw whose decision overlaps the
+       retire takes the retire's result.
    * - speculate_disable written while draws wait
      - Each draw uses the value of the last CONFIG_WRITE to 0x0 accepted before it.
    * - speculate_disable set while entries are in the table
@@ -528,14 +560,19 @@ Cases where requests meet
    * - two queries on one volume
      - A draw waits on the youngest; each retire resolves only its own entries.
    * - speculation table full
-     - The draw is rendered.
+     - The draw is rendered. A released entry is free again from the retire that releases it, and a
+       replayed one from when its replay leaves the table for ``fe_``.
    * - retire queue full
-     - The QUERY_END waits until the head retires; ``cmd_ready`` falls once a second command waits
-       behind it, and a third may already stand in the port register.
+     - The QUERY_END waits until the head retires and, when a result waits for ``qr_``, until it has been
+       accepted; ``cmd_ready`` falls once a second command waits behind it, and a third may already stand
+       in the port register.
    * - ``cc_vrd_ready`` low for long
      - Verdicts wait in order; ``cc_req_ready`` falls once the verdict space is taken. Nothing is lost.
    * - ``fe_ready`` low for long
-     - Verdicts and replays wait; DRAW commands stall ``cmd_``; retires that need to send replays wait.
+     - Verdicts and replays wait; DRAW commands stall ``cmd_``. A retire waits while a kind 2 verdict or a
+       replay with its sequence number waits, and a retire with replays to send waits while replays of
+       earlier retires wait in the table. Later retires wait behind it, and QUERY_END commands stall once
+       the queue is full.
    * - ``qr_ready`` low for long
      - Retires wait; QUERY_END commands stall once the queue is full.
    * - ``drK_ready`` low

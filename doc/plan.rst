@@ -280,8 +280,14 @@ alone. A slot's fresh flag makes its first beat after a readout write the popcou
 never cleared by a write.
 
 A retire readout takes the read port in a cycle with no beat in the mask stage, once the slot's end flag
-is set and no beat of the slot is in the mask, popcount or add stage. While it waits for that cycle,
-sample beats are held in ``ocu_dr_in`` for one cycle, so a readout costs the link at most one beat. With
+is set and no sample beat of the slot is in the mask, popcount or add stage or waits in ``ocu_dr_in``
+(its port register or buffer, where a sample half waits for its update half). ``ocu_dr_in`` compares the
+held beats' slots with the asked slot, the buffer's in a register one cycle behind, which is harmless
+because a beat that has just left the buffer is in the mask stage. Beats of the slot are never held for
+the readout, since the readout waits for them. Sample beats are held in ``ocu_dr_in`` only in the one
+cycle before the readout goes, so a readout costs the link at most one beat. The spine asks only once
+no ``ocu_dr_port`` register holds a beat of the slot, so every beat accepted on ``drK_`` before the ask
+is inside the slice when the ask arrives. With
 the end beat written and no later beat of the slot in flight, ``rc_valid`` follows ``rt_valid`` by 4 or 5
 cycles at the ports of ``ocu_sample_count``. The slice's port register on ``rt_`` adds one cycle.
 
@@ -297,7 +303,9 @@ buffer of old entries and cancels a drain in flight, and the sweep then writes e
 256 cycles while the lanes report visible for words not yet swept.
 
 The order between an update and the requests in flight with it is free. Within one epoch and compare
-direction a tile's bounds only tighten, so an older summary culls less, never wrongly. A request sees
+direction a tile's bounds only tighten, so an older summary culls less, never wrongly. A change of compare
+direction within an epoch breaks this, and the driver then turns culling off until the next summary clear
+(*Interface and behaviour*, section Configuration registers). A request sees
 every update accepted 300 or more cycles before it (*Interface and behaviour*, section Cases where
 requests meet). The first plan's rule, that a cull sees every update accepted before its bank read, could
 not be kept under backpressure. Holding cull requests while an update waited outside the update buffer cut
@@ -357,13 +365,16 @@ steps.
    * - D3
      - decision, table entry written for a speculative cull, verdict into the ``fe_`` output
    * - ask
-     - retire request for the head's slot on ``rt_`` once the previous retire has popped, slice
-       answers landed on registers until all four are in
+     - retire request for the head's slot on ``rt_`` once the previous retire has popped and no
+       ``ocu_dr_port`` register holds a sample beat of that slot, slice answers landed on registers
+       until all four are in
    * - add
      - two pair sums registered, with the visible flag (any count nonzero)
    * - decide
-     - commit once the ``qr_`` register is free and, for a nonzero sum with entries to replay, no
-       replays of earlier retires are still waiting
+     - commit once the ``qr_`` register is free, no kind 2 verdict or replay tagged with the head's
+       sequence number waits for ``fe_`` (``fe_tagged``, ``replay_tagged``), no draw in D3 can still be
+       culled speculatively under it (``draw_tagged``), and, for a nonzero sum with entries to replay,
+       no replays of earlier retires are still waiting
    * - R2
      - visibility bit written, queue head popped, table scanned for entries tagged S (released on a
        zero sum, marked for replay otherwise), result into the ``qr_`` register
@@ -374,9 +385,43 @@ reads the new visibility bit through the D2 bypass. No table entry is therefore 
 query. D3 uses the open-slot test sampled in D1, so QUERY_BEGIN and QUERY_END commands behind the draw do
 not change its decision. Replays leave in retire order, because a retire with replays waits until the
 replays of earlier retires are out. A retire commits only into an empty ``qr_`` register, so at most one
-query result leaves every two cycles. ``ocu_fe_out`` sends a waiting verdict ahead of replays and holds
-each replay until the draw's speculative-cull verdict has left on ``fe_``. Each visibility group's clock
+query result leaves every two cycles. ``ocu_fe_out`` sends a replay ahead of waiting verdicts, and the
+table offers a replay only once the draw's speculative-cull verdict has been accepted on ``fe_``. The
+front end reads a result as the release of every draw culled speculatively under its sequence number,
+which repeats every 64 queries, so the decide step waits for the kind 2 verdicts and replays that carry
+the head's number. ``fe_tagged`` and ``replay_tagged`` are registered, and ``draw_tagged`` covers the
+draw in D3 in the cycle before its entry shows in ``fe_tagged``. ``draw_tagged`` leaves out a draw that
+is rendered for an open slot or speculate_disable, and one that meets a table whose entries all wait
+(``all_waiting``), so that a stream of draws on the retiring volume cannot hold the retire. Each visibility group's clock
 gate is enabled for a write to the group and during reset, which gives every bit its reset value.
+
+Speculation disable. The ``speculate_disable`` bit acts on draws and follows the command order.
+``ocu_cmd_decode`` writes it when a CONFIG_WRITE to 0x0 leaves the port register, and stamps it on each
+draw as the draw leaves the port register, so a CONFIG_WRITE accepted after a waiting draw cannot reach
+that draw. The stamp travels with the draw through the waiting entry, the decode register and D1, and D1
+ORs it into the open-slot flag that D2 loads. A draw under the bit is then decided as a draw inside an
+open query: rendered when it has a match, by its visibility bit when it has none, and by the retire's
+result when its query retires during the decision. The join stays away from the retire comparisons into
+``d2_match``, which hold the top's worst setup path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - loads
+   * - ``speculate_disable``
+     - ``ocu_cmd_decode``
+     - bit 2 of a CONFIG_WRITE to 0x0 as it leaves the port register; 0 in reset
+   * - ``wait_speculate_disable``
+     - ``ocu_cmd_decode``
+     - ``speculate_disable`` while the waiting entry is free
+   * - ``draw_speculate_disable``
+     - ``ocu_cmd_decode``
+     - the waiting entry's stamp or ``speculate_disable`` when the decode register loads
+   * - ``d1_speculate_disable``
+     - ``ocu_predicate``
+     - ``draw_speculate_disable`` with the draw into D1
 
 Boundary between the levels. A signal between spine and slice crosses in a whole cycle, from a flop in the
 spine to a flop in the slice or back, with no logic after the launching flop. Every slice port is driven
@@ -942,8 +987,10 @@ The design-review cases and the runs that cover them are listed in *Design revie
 
 The workload run measures the figures below over at least 2,000 cycles. Its first phase offers
 conflict-free requests every cycle, each giving a slice at most ``CULL_LANES`` tiles, and sample beats on
-all four depth-result links every cycle, without updates. Its second phase carries updates on every beat of
-every link. The run's activity also serves for the power estimate.
+all four depth-result links every cycle, without updates. A query ends about every 250 cycles, and each
+readout may cost each link one beat, so the sample rate holds only at such a retire rate (a retire every
+78 cycles would give 98.7%). Its second phase carries updates on every beat of every link. The run's
+activity also serves for the power estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1069,10 +1116,8 @@ its inputs changes.
      - global and detailed routing, signals to M6 in the slice and to M7 at the top
      - ``make slice-route``, ``make cluster-route``
    * - ECO
-     - at the top, slew, load and hold repair on the routed database and a route of the changed nets;
-       release 1.1's functional change on the final top, with the RTL and bench changes as patches
-       applied to a copy
-     - ``make cluster-eco``; ``make eco-top`` and ``make eco-gds`` for release 1.1
+     - at the top, slew, load and hold repair on the routed database and a route of the changed nets
+     - ``make cluster-eco``
    * - views
      - GDS, LEF, netlist, SPEF, SDC, and one Liberty per corner, each written in its own session
      - ``make slice-gds`` and ``make slice-handoff`` (the slice's views, from its routed database, which
@@ -1087,9 +1132,12 @@ whose threshold flavour changed in place keeps its wires, because the kit's flav
 routing shapes and differ only in the implant layers, so such a swap needs a new GDS and no routing.
 Every wire is set aside during the repair and returned to its net unless that net changed, because the
 repair's trial moves and the incremental global route can drop the wires of nets that end unchanged.
-The nets whose pins changed are routed again by the route procedure of release 1.1's ECO (section
-Release 1.1: speculation disable), and every other wire is held word for word. With nothing to repair,
-the stage copies the routed database.
+The nets whose pins changed lose their wires and are routed again by ``flow/eco_route``, and every other
+wire is held word for word. New cells with pin or obstruction shapes on M2 are moved to the nearest site
+within 5 um that no held wire crosses. The changed nets are routed with the held wires as obstructions,
+one routing session a round (*ECO route on the routed top*). A new marker in the changed region gets an
+obstruction on its layer, and the changed nets that it names are routed again, for at most four rounds.
+With nothing to repair, the stage copies the routed database.
 
 The stage fails, and writes no database, when any of these holds:
 
@@ -1101,79 +1149,3 @@ The stage fails, and writes no database, when any of these holds:
 
 The slice runs first, and its abstract feeds the top. The views are written from an SDC without a driving
 cell on the clock port, since the timing model would otherwise count that cell into every arc.
-
-Release 1.1: speculation disable
---------------------------------
-
-Release 1.1 adds ``speculate_disable`` (configuration register 0x0, bit 2) as a functional ECO on release
-1.0's final top, the database after 1.0's own ECO stage. The frozen RTL, constraints and flow scripts are
-unchanged, so ``make`` still rebuilds release 1.0. The RTL and bench changes are the patches
-``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
-``build/eco/src``, and ``make eco-synth`` synthesizes the patched RTL with the top's own settings.
-
-The bit acts on draws and follows the command order. ``ocu_cmd_decode`` writes it when a CONFIG_WRITE to
-0x0 leaves the port register, and stamps it on each draw as the draw leaves the port register, so a
-CONFIG_WRITE accepted after a waiting draw cannot reach that draw. The stamp travels with the draw through
-the waiting entry, the decode register and D1, and D1 ORs it into the open-slot flag that D2 loads. A
-draw under the bit is then decided as a draw inside an open query: rendered when it has a match, by its
-visibility bit when it has none, and by the retire's result when its query retires during the decision.
-The join stays away from the retire comparisons into ``d2_match``, which hold the top's worst setup path.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - unit
-     - loads
-   * - ``speculate_disable``
-     - ``ocu_cmd_decode``
-     - bit 2 of a CONFIG_WRITE to 0x0 as it leaves the port register; 0 in reset
-   * - ``wait_speculate_disable``
-     - ``ocu_cmd_decode``
-     - ``speculate_disable`` while the waiting entry is free
-   * - ``draw_speculate_disable``
-     - ``ocu_cmd_decode``
-     - the waiting entry's stamp or ``speculate_disable`` when the decode register loads
-   * - ``d1_speculate_disable``
-     - ``ocu_predicate``
-     - ``draw_speculate_disable`` with the draw into D1
-
-The netlist edit (``eco/speculate_disable.tcl``, ``make eco-top``) adds these four registers as SDFH scan
-flops, one in each of the spine's four chains after the nearest chain flop whose output feeds the next
-scan input directly, which keeps the chains balanced to one flop. Each takes the clock leaf of the
-release 1.0 register next to it in function, and the smallest scan-enable net within 10 um. Thirteen
-gates make their next states and the new open-slot term from nets that the 1.0 netlist already has. The
-edit is checked by the sign-off command's equivalence check against the synthesized patched RTL.
-
-Fill is removed and the incremental global route starts before the edit, so that every net that the
-edit or the repair builds or changes gets guides. The new cells are legalized with every other cell
-locked. Hold, setup and slew are repaired on the release 1.0 sign-off run's extraction, with placement
-estimates under the new nets, and only where the figures show a miss. Hold repair can stop short of
-its 4 ps margin (RSZ-0064), so each endpoint still under the margin at FF then gets a buffer before its
-load pin. The nets whose pins changed, and every net of a new cell, lose their wires, and every other
-wire is held word for word. New cells with pin or obstruction shapes on M2 (the scan flops) are moved
-to the nearest site within 5 um that no held wire crosses, and the changed nets are routed with the held
-wires as obstructions, one routing session a round (*ECO route on the routed top*). The held wires of
-nets on setup paths with less than 20 ps at SS (``ECO_GUARD_SLACK``) also get guards on M4 and above,
-each rectangle grown by its layer's pitch, so that no changed net runs on the track beside them and adds
-coupling to a path with little room. The router's markers
-in the changed region must be those of release 1.0's final top. A new marker gets an obstruction on its
-layer, and the changed nets that it names are routed again, for at most four rounds. Fill then goes
-back into the gaps, and slack on the layout's own extraction must be met at SS and FF.
-
-The patched bench keeps release 1.0's runs, with bit 2 of register 0x0 kept clear wherever release 1.0's
-expectations apply, and lets ``random_config`` write it at random. Its run ``+test=speculate`` takes the
-place of the second plain random run and holds the cases of the change: writes around waiting draws with
-``fe_ready`` low, the bit set and cleared around the retire of queries with entries in the table, writes
-in each cycle around a draw's decision and around a reset, and the workload with the bit set, which must
-keep the cull and sample rates and show no kind 2 or 3 verdict. Each of its parts fails on the release 1.0
-RTL.
-
-The changed top's sign-off configuration (``signoff/ocu_cluster_eco.toml``) includes the locked limits
-of the top and runs the patched bench. Its [frozen] table starts at release 1.0's final top and keeps
-the ports, pins, pin order, outline and the placement of every release 1.0 cell, and its goals bound the
-cells added (25), resized, moved and removed (0) and the nets routed again (47), counted from the patch.
-The release 1.0 bench runs unchanged on the patched RTL in a configuration of its own
-(``signoff/ocu_cluster_eco_bench_1_0.toml``, design and bench only). ``make eco-checks`` runs the
-project's own checks on the changed top, and ``make eco-handoff`` writes its hand-off views with the
-slice's.

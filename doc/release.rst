@@ -145,7 +145,7 @@ Release 1.1 is commit 351a308. It adds ``speculate_disable``, bit 2 of configura
 (*Interface and behaviour*, sections Configuration registers and Predicated draws), as a functional ECO
 on release 1.0's final top. The frozen RTL and constraints of release 1.0 are unchanged, and its flow
 scripts too apart from the route of the top's ECO stage (above). The change is the RTL and bench patches
-in ``eco/`` and the ECO stage on the final top (*Design plan*, section Release 1.1). The slices are
+in ``eco/`` and the ECO stage on the final top (section How release 1.1 was built). The slices are
 untouched. ``make signoff`` builds release 1.0 as before, then the ECO, and runs ``signoff run`` on the
 slice, the release 1.0 top, the changed top (``ocu_cluster_eco``) and the release 1.0 bench on the
 patched RTL (``ocu_cluster_eco_bench_1_0``), and the project's own checks on both tops.
@@ -219,8 +219,8 @@ and cannot run in release mode.
 
 Listed and open:
 
-- Seven of the twelve runs of the release 1.0 bench fail on the patched RTL, and stand in
-  ``signoff/pending``. The bench writes random values to bits 31:2 of register 0x0, which release 1.0
+- Seven of the twelve runs of the release 1.0 bench fail on the patched RTL, and stood in
+  ``signoff/pending`` at commit 7208292. The bench writes random values to bits 31:2 of register 0x0, which release 1.0
   ignores, so it turns speculation off in release 1.1. This is the behaviour that the amended
   specification requires, and the review finding that the unchanged bench would pass (E3) did not hold
   for these runs.
@@ -232,3 +232,54 @@ Listed and open:
 - The route keeps changed nets a track away from near-critical held wires on M4 and above only, and the
   stage judges the top alone with the slices as views; flat timing is judged by ``make eco-checks``
   after the stage.
+
+How release 1.1 was built
+-------------------------
+
+From commit bff9d4b on, the bit is part of the RTL and the bench, and from 5a267b7 on the layout is built
+from them (section Release 1.2). The ECO of release 1.1 stays in ``eco/`` outside the build and CI: the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, the stage script ``eco/speculate_disable.tcl`` and the sign-off
+configurations in ``eco/signoff``. They run at commit 7208292 with ``make eco-top``, ``make eco-gds``,
+``make eco-checks`` and ``make eco-handoff`` there, which applied the patches to a copy of the RTL in
+``build/eco/src`` and synthesized it with the top's own settings.
+
+The netlist edit (``eco/speculate_disable.tcl``, ``make eco-top``) adds the bit's four registers
+(*Design plan*, section Spine) as SDFH scan
+flops, one in each of the spine's four chains after the nearest chain flop whose output feeds the next
+scan input directly, which keeps the chains balanced to one flop. Each takes the clock leaf of the
+release 1.0 register next to it in function, and the smallest scan-enable net within 10 um. Thirteen
+gates make their next states and the new open-slot term from nets that the 1.0 netlist already has. The
+edit is checked by the sign-off command's equivalence check against the synthesized patched RTL.
+
+Fill is removed and the incremental global route starts before the edit, so that every net that the
+edit or the repair builds or changes gets guides. The new cells are legalized with every other cell
+locked. Hold, setup and slew are repaired on the release 1.0 sign-off run's extraction, with placement
+estimates under the new nets, and only where the figures show a miss. Hold repair can stop short of
+its 4 ps margin (RSZ-0064), so each endpoint still under the margin at FF then gets a buffer before its
+load pin. The nets whose pins changed, and every net of a new cell, lose their wires, and every other
+wire is held word for word. New cells with pin or obstruction shapes on M2 (the scan flops) are moved
+to the nearest site within 5 um that no held wire crosses, and the changed nets are routed with the held
+wires as obstructions, one routing session a round (*ECO route on the routed top*). The held wires of
+nets on setup paths with less than 20 ps at SS (``ECO_GUARD_SLACK``) also get guards on M4 and above,
+each rectangle grown by its layer's pitch, so that no changed net runs on the track beside them and adds
+coupling to a path with little room. The router's markers
+in the changed region must be those of release 1.0's final top. A new marker gets an obstruction on its
+layer, and the changed nets that it names are routed again, for at most four rounds. Fill then goes
+back into the gaps, and slack on the layout's own extraction must be met at SS and FF.
+
+The patched bench keeps release 1.0's runs, with bit 2 of register 0x0 kept clear wherever release 1.0's
+expectations apply, and lets ``random_config`` write it at random. Its run ``+test=speculate`` takes the
+place of the second plain random run and holds the cases of the change: writes around waiting draws with
+``fe_ready`` low, the bit set and cleared around the retire of queries with entries in the table, writes
+in each cycle around a draw's decision and around a reset, and the workload with the bit set, which must
+keep the cull and sample rates and show no kind 2 or 3 verdict. Each of its parts fails on the release 1.0
+RTL.
+
+The changed top's sign-off configuration (``eco/signoff/ocu_cluster_eco.toml``, in ``signoff/`` at that commit) includes the locked limits
+of the top and runs the patched bench. Its [frozen] table starts at release 1.0's final top and keeps
+the ports, pins, pin order, outline and the placement of every release 1.0 cell, and its goals bound the
+cells added (25), resized, moved and removed (0) and the nets routed again (47), counted from the patch.
+The release 1.0 bench runs unchanged on the patched RTL in a configuration of its own
+(``signoff/ocu_cluster_eco_bench_1_0.toml``, design and bench only). ``make eco-checks`` runs the
+project's own checks on the changed top, and ``make eco-handoff`` writes its hand-off views with the
+slice's.

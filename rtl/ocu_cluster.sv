@@ -77,6 +77,7 @@ module ocu_cluster
   logic [3:0]                  slice_dr_valid;
   logic [3:0]                  slice_dr_ready;
   logic [3:0][DR_BITS-1:0]     slice_dr_data;
+  logic [3:0]                  slot_held;
 
   ocu_reset_pipe u_reset_pipe (
     .clk                 (clk),
@@ -184,6 +185,7 @@ module ocu_cluster
     .rt_slot             (rt_slot),
     .rc_valid            (rc_valid),
     .rc_count            (rc_count),
+    .slot_held           (slot_held),
     .fe_valid            (fe_valid),
     .fe_ready            (fe_ready),
     .fe_data             (fe_data),
@@ -205,7 +207,9 @@ module ocu_cluster
     .epoch               (epoch),
     .out_valid           (slice_dr_valid[0]),
     .out_ready           (slice_dr_ready[0]),
-    .out_data            (slice_dr_data[0])
+    .out_data            (slice_dr_data[0]),
+    .ask_slot            (rt_slot),
+    .slot_held           (slot_held[0])
   );
 
   ocu_dr_port u_dr1_port (
@@ -219,7 +223,9 @@ module ocu_cluster
     .epoch               (epoch),
     .out_valid           (slice_dr_valid[1]),
     .out_ready           (slice_dr_ready[1]),
-    .out_data            (slice_dr_data[1])
+    .out_data            (slice_dr_data[1]),
+    .ask_slot            (rt_slot),
+    .slot_held           (slot_held[1])
   );
 
   ocu_dr_port u_dr2_port (
@@ -233,7 +239,9 @@ module ocu_cluster
     .epoch               (epoch),
     .out_valid           (slice_dr_valid[2]),
     .out_ready           (slice_dr_ready[2]),
-    .out_data            (slice_dr_data[2])
+    .out_data            (slice_dr_data[2]),
+    .ask_slot            (rt_slot),
+    .slot_held           (slot_held[2])
   );
 
   ocu_dr_port u_dr3_port (
@@ -247,7 +255,9 @@ module ocu_cluster
     .epoch               (epoch),
     .out_valid           (slice_dr_valid[3]),
     .out_ready           (slice_dr_ready[3]),
-    .out_data            (slice_dr_data[3])
+    .out_data            (slice_dr_data[3]),
+    .ask_slot            (rt_slot),
+    .slot_held           (slot_held[3])
   );
 
   // slices

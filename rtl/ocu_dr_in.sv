@@ -11,6 +11,8 @@ module ocu_dr_in
   output logic [5:0]         beat_slot,
   output logic [63:0]        beat_mask,
   input  logic               sample_hold,
+  input  logic [5:0]         ask_slot,
+  output logic               slot_held,
   output logic               upd_valid,
   output logic [1:0]         upd_epoch,
   output logic [10:0]        upd_tile,
@@ -36,6 +38,10 @@ module ocu_dr_in
   logic               first_valid_next;
   logic               second_valid_next;
   logic               room;
+  logic               port_hit;
+  logic               first_hit;
+  logic               second_hit;
+  logic               buffer_hit;
 
   // port register
   // the port lands on plain flops, and port_taken (the ready seen with it)
@@ -109,6 +115,25 @@ module ocu_dr_in
       second_beat <= port_beat;
     end
   end
+
+  // sample beats of the asked slot
+  // the port register and the buffer entries are compared in the cycle before,
+  // so buffer_hit also covers a beat that moves from the port register into the
+  // buffer. A beat that has left meanwhile is in the mask stage, where the
+  // readout waits for it anyway.
+  assign port_hit = arrival & port_beat[DR_SAMPLE_VALID_BIT] & (port_beat[DR_SLOT_LSB +: SLOT_BITS] == ask_slot);
+  assign first_hit = first_valid & first_beat[DR_SAMPLE_VALID_BIT] & (first_beat[DR_SLOT_LSB +: SLOT_BITS] == ask_slot);
+  assign second_hit = second_valid & second_beat[DR_SAMPLE_VALID_BIT] & (second_beat[DR_SLOT_LSB +: SLOT_BITS] == ask_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_hit <= 1'b0;
+    end else begin
+      buffer_hit <= port_hit | first_hit | second_hit;
+    end
+  end
+
+  assign slot_held = port_hit | buffer_hit;
 
   // ready is a flop, so it must leave room for the beat already in the port
   // register and for one more taken at the next edge

@@ -11,7 +11,9 @@ module ocu_dr_port
   input  logic [EPOCH_BITS-1:0] epoch,
   output logic               out_valid,
   input  logic               out_ready,
-  output logic [DR_BITS-1:0] out_data
+  output logic [DR_BITS-1:0] out_data,
+  input  logic [SLOT_BITS-1:0] ask_slot,
+  output logic               slot_held
 );
 
   logic               advance;
@@ -65,6 +67,16 @@ module ocu_dr_port
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_data <= in_beat;
+    end
+  end
+
+  // a sample beat of the slot that the retire asks for, still outside the slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_held <= 1'b0;
+    end else begin
+      slot_held <= (out_valid & out_data[DR_SAMPLE_VALID_BIT] & (out_data[DR_SLOT_LSB +: SLOT_BITS] == ask_slot))
+                   | (skid_valid & skid_data[DR_SAMPLE_VALID_BIT] & (skid_data[DR_SLOT_LSB +: SLOT_BITS] == ask_slot));
     end
   end
 

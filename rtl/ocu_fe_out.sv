@@ -19,6 +19,9 @@ module ocu_fe_out
   output logic               accept_valid,
   output logic [3:0]         accept_entry,
 
+  input  logic [SEQ_BITS-1:0] retire_seq,
+  output logic               replay_tagged,
+
   output logic               fe_valid,
   input  logic               fe_ready,
   output logic [FE_BITS-1:0] fe_data
@@ -127,6 +130,16 @@ module ocu_fe_out
 
   always_ff @(posedge clk) begin
     accept_entry <= out_entry;
+  end
+
+  // a replay with the head's sequence number in the port or skid register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_tagged <= 1'b0;
+    end else begin
+      replay_tagged <= (fe_valid && fe_data[FE_BITS-1 -: 2] == FE_REPLAY && fe_data[FE_SEQ_LSB +: SEQ_BITS] == retire_seq)
+                       || (skid_valid && skid_data[FE_BITS-1 -: 2] == FE_REPLAY && skid_data[FE_SEQ_LSB +: SEQ_BITS] == retire_seq);
+    end
   end
 
 endmodule

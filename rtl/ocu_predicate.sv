@@ -27,6 +27,7 @@ module ocu_predicate
   output logic [SLOT_BITS-1:0]       rt_slot,
   input  logic [3:0]                 rc_valid,
   input  logic [3:0][COUNT_BITS-1:0] rc_count,
+  input  logic [3:0]                 slot_held,
 
   output logic                       fe_valid,
   input  logic                       fe_ready,
@@ -44,6 +45,8 @@ module ocu_predicate
   logic [RETIRE_DEPTH-1:0] search_younger;
   logic replay_busy;
   logic retire_tagged;
+  logic fe_tagged;
+  logic replay_tagged;
   logic draw_tagged;
   logic retire_valid;
   logic [SEQ_BITS-1:0] retire_seq;
@@ -56,6 +59,7 @@ module ocu_predicate
 
   // table and front-end link
   logic table_full;
+  logic all_waiting;
   logic [3:0] free_entry;
   logic alloc_valid;
   logic accept_valid;
@@ -203,8 +207,9 @@ module ocu_predicate
   end
 
   // a retire of the draw's query in this cycle or the last takes effect directly.
-  // draw_tagged lets the commit decision count the table entry this draw may write
-  assign draw_tagged = d3_valid && d3_hit && retire_seq == d3_seq;
+  // draw_tagged lets the commit decision count the table entry this draw may write, so a draw
+  // that is sure to be rendered is left out and a stream of them cannot hold the retire
+  assign draw_tagged = d3_valid && d3_hit && !d3_open && !all_waiting && retire_seq == d3_seq;
   assign take_now = retire_valid && retire_seq == d3_seq;
   assign take_last = retired_valid && retired_seq == d3_seq;
 
@@ -241,9 +246,12 @@ module ocu_predicate
     .rt_slot         (rt_slot),
     .rc_valid        (rc_valid),
     .rc_count        (rc_count),
+    .slot_held       (slot_held),
     .replay_busy     (replay_busy),
     .retire_tagged   (retire_tagged),
     .draw_tagged     (draw_tagged),
+    .fe_tagged       (fe_tagged),
+    .replay_tagged   (replay_tagged),
     .retire_valid    (retire_valid),
     .retire_seq      (retire_seq),
     .retire_bv       (retire_bv),
@@ -272,6 +280,7 @@ module ocu_predicate
     .clk            (clk),
     .rst_n          (rst_n),
     .full           (table_full),
+    .all_waiting    (all_waiting),
     .free_entry     (free_entry),
     .alloc_valid    (alloc_valid),
     .alloc_seq      (d3_seq),
@@ -282,6 +291,7 @@ module ocu_predicate
     .retire_visible (retire_visible),
     .draw_tagged    (draw_tagged),
     .retire_tagged  (retire_tagged),
+    .fe_tagged      (fe_tagged),
     .replay_busy    (replay_busy),
     .accept_valid   (accept_valid),
     .accept_entry   (accept_entry),
@@ -304,6 +314,8 @@ module ocu_predicate
     .replay_grant  (replay_grant),
     .accept_valid  (accept_valid),
     .accept_entry  (accept_entry),
+    .retire_seq    (retire_seq),
+    .replay_tagged (replay_tagged),
     .fe_valid      (fe_valid),
     .fe_ready      (fe_ready),
     .fe_data       (fe_data)

@@ -19,9 +19,13 @@ module ocu_retire
   input  logic [3:0]                       rc_valid,
   input  logic [3:0][COUNT_BITS-1:0]       rc_count,
 
+  input  logic [3:0]                       slot_held,
+
   input  logic                             replay_busy,
   input  logic                             retire_tagged,
   input  logic                             draw_tagged,
+  input  logic                             fe_tagged,
+  input  logic                             replay_tagged,
   output logic                             retire_valid,
   output logic [SEQ_BITS-1:0]              retire_seq,
   output logic [BV_BITS-1:0]               retire_bv,
@@ -52,8 +56,10 @@ module ocu_retire
   logic [SEQ_BITS:0] count;
   logic [SEQ_BITS:0] count_next;
   logic push;
+  logic result_waiting;
 
   retire_state_t state;
+  logic slot_steady;
   logic [3:0] answer_valid;
   logic [3:0][COUNT_BITS-1:0] answer_count;
   logic [3:0] answered;
@@ -64,7 +70,10 @@ module ocu_retire
   logic issue;
   logic commit;
 
-  // queue, indexed by sequence number
+  // queue, indexed by sequence number. A result that waits for qr_ keeps its sequence number taken,
+  // because a QUERY_END that reused it could tag draws that the front end would then take as released
+  // by that result
+  assign result_waiting = qr_valid || retire_valid;
   assign push = qend_valid && qend_ready;
   assign count_next = count + {{SEQ_BITS{1'b0}}, push} - {{SEQ_BITS{1'b0}}, retire_valid};
 
@@ -78,7 +87,7 @@ module ocu_retire
       tail <= tail + {{(SEQ_BITS-1){1'b0}}, push};
       head <= head + {{(SEQ_BITS-1){1'b0}}, retire_valid};
       count <= count_next;
-      qend_ready <= !count_next[SEQ_BITS];
+      qend_ready <= !count_next[SEQ_BITS] && !(result_waiting && &count_next[SEQ_BITS-1:0]);
     end
   end
 
@@ -111,8 +120,27 @@ module ocu_retire
     end
   end
 
-  // retire request for the head, once the last retire has popped
-  assign issue = state == IDLE && count != '0 && !retire_valid;
+  // the head's slot, loaded with the pop or push that changes the head
+  always_ff @(posedge clk) begin
+    if (push && count == {{SEQ_BITS{1'b0}}, retire_valid}) begin
+      rt_slot <= qend_slot;
+    end else if (retire_valid) begin
+      rt_slot <= entry_slot[head + SEQ_BITS'(1)];
+    end
+  end
+
+  // retire request for the head, once the last retire has popped and no depth-result port holds a
+  // sample beat of its slot, since the slices cannot see those beats. slot_held is formed from the
+  // rt_slot of the cycle before, so the head must have stood for a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_steady <= 1'b0;
+    end else begin
+      slot_steady <= count != '0 && !retire_valid;
+    end
+  end
+
+  assign issue = state == IDLE && !retire_valid && slot_steady && slot_held == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,7 +173,6 @@ module ocu_retire
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      rt_slot <= entry_slot[head];
       retire_bv <= entry_bv[head];
     end
   end
@@ -191,9 +218,12 @@ module ocu_retire
   assign sum = {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
 
   // commit decision; the retire takes effect in the next cycle from registers.
-  // a retire with replays to send waits until the replays of earlier retires are out,
-  // counting the draw in the decision stage, whose table entry would be scanned too
-  assign commit = state == READY && !qr_valid && !(visible && replay_busy && (retire_tagged || draw_tagged));
+  // the front end reads the result as the release of every draw culled speculatively under its
+  // sequence number, so the retire waits while a speculative cull or a replay with that number has
+  // still to be taken on fe_, or while the draw in the decision stage may be culled under it.
+  // a retire with replays to send also waits until the replays of earlier retires are out
+  assign commit = state == READY && !qr_valid && !draw_tagged && !fe_tagged && !replay_tagged
+                  && !(visible && replay_busy && retire_tagged);
 
   assign retire_seq = head;
   assign retire_visible = visible;

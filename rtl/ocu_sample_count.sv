@@ -9,6 +9,8 @@ module ocu_sample_count
   input  logic [SLOT_BITS-1:0]  beat_slot,
   input  logic [63:0]           beat_mask,
   output logic                  sample_hold,
+  output logic [SLOT_BITS-1:0]  ask_slot,
+  input  logic                  slot_held,
   input  logic                  rt_valid,
   input  logic [SLOT_BITS-1:0]  rt_slot,
   output logic                  rc_valid,
@@ -59,6 +61,7 @@ module ocu_sample_count
   logic                  readout;
   logic                  readout_data_valid;
   logic                  readout_ready;
+  logic                  slot_busy_next;
   logic                  slot_busy;
   logic                  readout_next;
 
@@ -258,19 +261,22 @@ module ocu_sample_count
     end
   end
 
+  assign ask_slot = rt_valid ? rt_slot : pending_slot;
+
   always_ff @(posedge clk) begin
-    if (rt_valid) begin
-      pending_slot <= rt_slot;
-    end
+    pending_slot <= ask_slot;
   end
 
   // readout scheduling
   // the readout takes the read port in a cycle with no beat in the mask stage,
-  // once every write of its slot has landed. While a sample beat is passed or
-  // a beat of the slot is in flight, sample beats are held until it can go.
+  // once no beat of its slot is left in ocu_dr_in or in the mask, popcount and
+  // add stages. Sample beats are held for the one cycle before it can go. They
+  // are not held while a beat of the slot waits in ocu_dr_in, because that beat
+  // would then block the readout.
   assign readout_ready = pending & ended[pending_slot] & ~readout;
-  assign slot_busy = (mask_valid & (mask_slot == pending_slot)) | (pop_valid & (pop_slot == pending_slot)) | (add_valid & (add_slot == pending_slot));
-  assign readout_next = readout_ready & ~slot_busy & ~beat_valid;
+  assign slot_busy_next = (mask_valid & (mask_slot == pending_slot)) | (pop_valid & (pop_slot == pending_slot));
+  assign slot_busy = slot_busy_next | (add_valid & (add_slot == pending_slot));
+  assign readout_next = readout_ready & ~slot_busy & ~beat_valid & ~slot_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,7 +286,7 @@ module ocu_sample_count
       rc_valid <= 1'b0;
     end else begin
       readout <= readout_next;
-      sample_hold <= readout_ready & ~readout_next;
+      sample_hold <= readout_ready & ~readout_next & ~slot_held & ~slot_busy_next;
       readout_data_valid <= readout;
       rc_valid <= readout_data_valid;
     end

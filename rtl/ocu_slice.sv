@@ -93,6 +93,8 @@ module ocu_slice
   logic [SLOT_BITS-1:0]  beat_slot;
   logic [63:0]           beat_mask;
   logic                  sample_hold;
+  logic [SLOT_BITS-1:0]  ask_slot;
+  logic                  slot_held;
   logic                  upd_valid;
   logic [EPOCH_BITS-1:0] upd_epoch;
   logic [10:0]           upd_tile;
@@ -327,6 +329,8 @@ module ocu_slice
     .beat_slot   (beat_slot),
     .beat_mask   (beat_mask),
     .sample_hold (sample_hold),
+    .ask_slot    (ask_slot),
+    .slot_held   (slot_held),
     .upd_valid   (upd_valid),
     .upd_epoch   (upd_epoch),
     .upd_tile    (upd_tile),
@@ -344,6 +348,8 @@ module ocu_slice
     .beat_slot   (beat_slot),
     .beat_mask   (beat_mask),
     .sample_hold (sample_hold),
+    .ask_slot    (ask_slot),
+    .slot_held   (slot_held),
     .rt_valid    (rt_valid_q),
     .rt_slot     (rt_slot_q),
     .rc_valid    (rc_valid),

@@ -5,6 +5,7 @@ module ocu_spec_table
   input  logic                    rst_n,
 
   output logic                    full,
+  output logic                    all_waiting,
   output logic [3:0]              free_entry,
   input  logic                    alloc_valid,
   input  logic [SEQ_BITS-1:0]     alloc_seq,
@@ -16,6 +17,7 @@ module ocu_spec_table
   input  logic                    retire_visible,
   input  logic                    draw_tagged,
   output logic                    retire_tagged,
+  output logic                    fe_tagged,
   output logic                    replay_busy,
 
   input  logic                    accept_valid,
@@ -35,6 +37,7 @@ module ocu_spec_table
   logic [SPEC_ENTRIES-1:0][DRAW_ID_BITS-1:0] entry_id;
 
   logic [SPEC_ENTRIES-1:0] free;
+  logic [SPEC_ENTRIES-1:0] seq_match;
   logic [SPEC_ENTRIES-1:0] retiring;
   logic [SPEC_ENTRIES-1:0] replay_ready;
   logic [SPEC_ENTRIES-1:0] replay_pick;
@@ -66,19 +69,34 @@ module ocu_spec_table
   assign full = ~|free;
   assign free_entry = lowest_one(free);
 
-  // retire scan
-  always_comb begin
-    for (int e = 0; e < SPEC_ENTRIES; e++) begin
-      retiring[e] = waiting[e] & (entry_seq[e] == retire_seq);
+  // a table whose entries all wait for their retires stays full until the head retires. The flag
+  // lags that retire by a cycle, in which no commit can be decided
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_waiting <= 1'b0;
+    end else begin
+      all_waiting <= &waiting;
     end
   end
 
-  // entries on the head's sequence number, with the draw deciding now
+  // retire scan
+  always_comb begin
+    for (int e = 0; e < SPEC_ENTRIES; e++) begin
+      seq_match[e] = entry_seq[e] == retire_seq;
+    end
+  end
+
+  assign retiring = waiting & seq_match;
+
+  // entries on the head's sequence number that wait for the retire, and those whose verdict or
+  // replay fe_ has not yet taken, each counting the draw deciding now
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_tagged <= 1'b0;
+      fe_tagged <= 1'b0;
     end else begin
       retire_tagged <= |retiring || draw_tagged;
+      fe_tagged <= |(seq_match & (unaccepted | replay)) || draw_tagged;
     end
   end
 
