@@ -29,6 +29,7 @@ type
   front_slot_t : record
     phase : slot_phase_t;
     volume : volume_t;
+    sequence : sequence_t;
     expected : sum_t;
   end;
 
@@ -38,7 +39,7 @@ type
     inside : array [slot_t] of boolean;
     ideal : outcome_t;
     ideal_slot : slot_t;
-    final : boolean;
+    sequence : sequence_t;
   end;
 
   history_t : record
@@ -62,23 +63,26 @@ type
     verdict_sent : boolean;
   end;
 
-  verdict_kind_t : enum { verdict_render, verdict_cull };
+  verdict_kind_t : enum { verdict_render, verdict_cull, verdict_speculative };
 
   verdict_t : record
     valid : boolean;
     draw : draw_t;
     kind : verdict_kind_t;
+    sequence : sequence_t;
   end;
 
   replay_t : record
     valid : boolean;
     draw : draw_t;
+    sequence : sequence_t;
   end;
 
   result_t : record
     valid : boolean;
     slot : slot_t;
     sum : sum_t;
+    sequence : sequence_t;
   end;
 
   retire_t : record
@@ -126,6 +130,7 @@ var
   begins : 0..begin_limit;
   draws : 0..draw_count;
   waiting : boolean;
+  front_sequence : sequence_t;
 
   open : array [slot_t] of boolean;
   queue : array [queue_index_t] of entry_t;
@@ -185,7 +190,7 @@ procedure settle(d : draw_t; phase : draw_phase_t);
 begin
   front_draw[d].phase := phase;
   undefine front_draw[d].volume;
-  undefine front_draw[d].final;
+  undefine front_draw[d].sequence;
   if phase = draw_rendered then
     undefine front_draw[d].ideal;
     undefine front_draw[d].ideal_slot;
@@ -267,7 +272,6 @@ begin
       verdict.kind := verdict_render;
     else
       verdict.kind := verdict_cull;
-      front_draw[d].final := true;
     endif;
     return;
   endif;
@@ -293,7 +297,8 @@ begin
   if any_open() | !free then
     verdict.kind := verdict_render;
   else
-    verdict.kind := verdict_cull;
+    verdict.kind := verdict_speculative;
+    verdict.sequence := tag;
     table[entry].phase := speculation_waiting;
     table[entry].draw := d;
     table[entry].tag := tag;
@@ -343,6 +348,8 @@ ruleset s : slot_t do
   begin
     v := front_slot[s].volume;
     front_slot[s].phase := slot_ended;
+    front_slot[s].sequence := front_sequence;
+    front_sequence := (front_sequence + 1) % sequence_count;
     history[v].last := outcome_pending;
     history[v].last_slot := s;
     spine_end(s, v);
@@ -371,7 +378,6 @@ ruleset v : volume_t do
     if history[v].last = outcome_pending then
       front_draw[d].ideal_slot := history[v].last_slot;
     endif;
-    front_draw[d].final := false;
     waiting := true;
     spine_draw(d, v);
   end;
@@ -400,11 +406,26 @@ var d : draw_t;
 begin
   d := verdict.draw;
   assert waiting & d = draws - 1 & front_draw[d].phase = draw_waiting "cull verdict for a draw that is not waiting";
-  if front_draw[d].final then
-    settle(d, draw_culled);
-  else
-    front_draw[d].phase := draw_held;
+  settle(d, draw_culled);
+  waiting := false;
+  undefine verdict;
+  verdict.valid := false;
+end;
+
+-- the front end knows from its own command order which query the verdict names
+rule "front end takes a speculative cull"
+  verdict.valid & verdict.kind = verdict_speculative
+==>
+var d : draw_t;
+begin
+  d := verdict.draw;
+  assert waiting & d = draws - 1 & front_draw[d].phase = draw_waiting "speculative cull for a draw that is not waiting";
+  assert front_draw[d].ideal != outcome_hidden "speculative cull after the zero result of its query";
+  if front_draw[d].ideal = outcome_pending then
+    assert front_slot[front_draw[d].ideal_slot].sequence = verdict.sequence "speculative cull names the wrong query";
   endif;
+  front_draw[d].phase := draw_held;
+  front_draw[d].sequence := verdict.sequence;
   waiting := false;
   undefine verdict;
   verdict.valid := false;
@@ -426,6 +447,7 @@ ruleset mask : mask_t do
   var d : draw_t;
   begin
     d := replay.draw;
+    assert front_draw[d].phase != draw_held | front_draw[d].sequence = replay.sequence "replay under another sequence number";
     assert front_draw[d].phase = draw_held "replay of a draw that is not held";
     render(d, mask, false);
     settle(d, draw_rendered);
@@ -442,6 +464,7 @@ var s : slot_t;
 begin
   s := result.slot;
   assert front_slot[s].phase = slot_ended "query result for a slot that has not ended";
+  assert result.sequence = front_slot[s].sequence "query result with a wrong sequence number";
   assert result.sum = front_slot[s].expected "query sum differs from the samples of its draws";
   nonzero := result.sum != 0;
 
@@ -451,6 +474,21 @@ begin
         "query result while a draw inside the query is held";
       front_draw[d].inside[s] := false;
     endif;
+  endfor;
+
+  -- a zero sum releases every held draw with its sequence number, whichever query culled it
+  if !nonzero then
+    for d : draw_t do
+      if front_draw[d].phase = draw_held then
+        if front_draw[d].sequence = result.sequence then
+          cover "held draw released by a query result" true;
+          settle(d, draw_culled);
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  for d : draw_t do
     if front_draw[d].phase != draw_new & front_draw[d].phase != draw_rendered &
        front_draw[d].ideal = outcome_pending then
       if front_draw[d].ideal_slot = s then
@@ -564,26 +602,60 @@ begin
   endfor;
 end;
 
-rule "spine retires the queue head"
-  retire.busy & !result.valid & forall k : slice_t do retire.present[k] endforall
-==>
+function retire_sum() : sum_t;
 var sum : sum_t;
-    d : draw_t;
 begin
   sum := 0;
   for k : slice_t do
     sum := sum + retire.count[k];
   endfor;
+  return sum;
+end;
 
-  cover "retire while a cull verdict of its own draw waits on fe_"
-    verdict.valid & verdict.kind = verdict_cull &
-    exists e : table_index_t do
-      table[e].phase = speculation_waiting & table[e].draw = verdict.draw & table[e].tag = retire.sequence
-    endexists;
+function retire_ready() : boolean;
+begin
+  return retire.busy & !result.valid & forall k : slice_t do retire.present[k] endforall;
+end;
 
+-- fe_ still holds a message with the head's sequence number
+function culls_on_fe() : boolean;
+begin
+  return exists e : table_index_t do
+    table[e].phase != speculation_empty & table[e].tag = retire.sequence & !table[e].verdict_sent
+  endexists;
+end;
+
+function replays_on_fe() : boolean;
+begin
+  return (exists e : table_index_t do
+            table[e].phase = speculation_replay & table[e].tag = retire.sequence
+          endexists) |
+         (replay.valid & replay.sequence = retire.sequence);
+end;
+
+-- replays leave in retire order
+function earlier_replays_waiting() : boolean;
+begin
+  return retire_sum() != 0 &
+    (exists e : table_index_t do
+       table[e].phase = speculation_waiting & table[e].tag = retire.sequence
+     endexists) &
+    (exists e : table_index_t do table[e].phase = speculation_replay endexists);
+end;
+
+-- the retire waits until fe_ has taken every message with its sequence number, because the front end
+-- reads a zero result as the release of every held draw with that number
+rule "spine retires the queue head"
+  retire_ready() &
+  !culls_on_fe() & !replays_on_fe() & !earlier_replays_waiting()
+==>
+var sum : sum_t;
+begin
+  sum := retire_sum();
   result.valid := true;
   result.slot := retire.slot;
   result.sum := sum;
+  result.sequence := retire.sequence;
   visible[retire.volume] := sum != 0;
 
   -- pop
@@ -600,12 +672,6 @@ begin
       if table[e].tag = retire.sequence then
         if sum = 0 then
           cover "speculative cull released" true;
-          d := table[e].draw;
-          if front_draw[d].phase = draw_held then
-            settle(d, draw_culled);
-          else
-            front_draw[d].final := true;
-          endif;
           clear_entry(e);
         else
           cover "speculative cull replayed" true;
@@ -626,6 +692,7 @@ ruleset e : table_index_t do
   begin
     replay.valid := true;
     replay.draw := table[e].draw;
+    replay.sequence := table[e].tag;
     clear_entry(e);
   end;
 endruleset;
@@ -663,6 +730,7 @@ begin
   begins := 0;
   draws := 0;
   waiting := false;
+  front_sequence := 0;
 
   undefine queue;
   queued := 0;
@@ -703,9 +771,21 @@ invariant "the table never holds an entry tagged with a retired query"
       exists i : queue_index_t do i < queued & queue[i].sequence = table[e].tag endexists
   endforall;
 
-invariant "a held draw is in the table or on fe_"
+invariant "a held draw is in the table, on fe_ or released on qr_"
   forall d : draw_t do
     front_draw[d].phase = draw_held ->
       ((exists e : table_index_t do table[e].phase != speculation_empty & table[e].draw = d endexists) |
-       (replay.valid & replay.draw = d))
+       (replay.valid & replay.draw = d) |
+       (result.valid & result.sum = 0 & result.sequence = front_draw[d].sequence))
   endforall;
+
+-- the last two are met trivially in a build whose sequence numbers never repeat, or with one volume or fewer
+-- than three draws
+cover "retire waits for a speculative cull of its sequence number on fe_"
+  retire_ready() & culls_on_fe();
+
+cover "retire waits for a replay of its sequence number on fe_"
+  begin_limit <= sequence_count | (retire_ready() & replays_on_fe());
+
+cover "retire waits for the replays of an earlier retire"
+  volume_count = 1 | draw_count < 3 | (retire_ready() & earlier_replays_waiting());

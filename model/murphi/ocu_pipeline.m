@@ -148,6 +148,37 @@ begin
   table[e].phase := speculation_empty;
 end;
 
+-- the entry's cull verdict still waits in the fe_ verdict register
+function unaccepted(e : table_index_t) : boolean;
+begin
+  return verdict.valid & verdict.draw = table[e].draw;
+end;
+
+-- an entry marked for replay whose cull verdict fe_ has taken
+function replay_due() : boolean;
+begin
+  return exists e : table_index_t do table[e].phase = speculation_replay & !unaccepted(e) endexists;
+end;
+
+function stalled(ready : boolean) : boolean;
+begin
+  return decision_stage.valid & verdict.valid & !(ready & !replay_due());
+end;
+
+-- fe_ still holds a speculative cull or a replay with this sequence number
+function tagged_on_fe(s : sequence_t) : boolean;
+begin
+  return exists e : table_index_t do
+    table[e].phase != speculation_empty & table[e].tag = s &
+    (unaccepted(e) | table[e].phase = speculation_replay)
+  endexists;
+end;
+
+function tagged_waiting(s : sequence_t) : boolean;
+begin
+  return exists e : table_index_t do table[e].phase = speculation_waiting & table[e].tag = s endexists;
+end;
+
 -- one clock cycle
 procedure cycle(offer : command_t; ready : boolean; counts : counts_t);
 var
@@ -176,10 +207,13 @@ var
   -- fe_ output
   replay_found : boolean;
   replay_entry : table_index_t;
+  verdict_leaves : boolean;
 
   -- R1
   next_retire : retire_t;
   candidate : sequence_t;
+  drawn : boolean;
+  hold : boolean;
   d : draw_t;
   s : slot_t;
 begin
@@ -187,7 +221,7 @@ begin
   if retiring then
     retiring_sequence := retire.sequence;
   endif;
-  stall := decision_stage.valid & verdict.valid & !ready;
+  stall := stalled(ready);
 
   -- D2 youngest match, visibility bit and retire result
   undefine next_decision;
@@ -273,16 +307,18 @@ begin
     endif;
   endif;
 
-  -- fe_ sends a waiting verdict ahead of the oldest replay
+  -- fe_ sends a replay whose verdict has been taken ahead of a waiting verdict
   replay_found := false;
-  if ready & !verdict.valid then
+  if ready then
     for e : table_index_t do
-      if !replay_found & table[e].phase = speculation_replay then
+      if !replay_found & table[e].phase = speculation_replay & !unaccepted(e) then
+        cover "replay ahead of a waiting verdict" verdict.valid;
         replay_found := true;
         replay_entry := e;
       endif;
     endfor;
   endif;
+  verdict_leaves := verdict.valid & ready & !replay_found;
 
   -- D1 command register
   undefine next_match;
@@ -314,6 +350,33 @@ begin
       candidate := head;
     endif;
     if queued > 0 & queue[index_of(candidate)].valid & queue[index_of(candidate)].sequence = candidate then
+      -- the commit waits until fe_ has taken every message with the candidate's sequence number, counting
+      -- the draw that D3 culls now, because the front end reads a zero result as their release
+      drawn := false;
+      if write_table then
+        drawn := decision_stage.tag = candidate;
+      endif;
+      hold := tagged_on_fe(candidate) | drawn;
+      cover "commit waits for a speculative cull on fe_" tagged_on_fe(candidate);
+      cover "commit waits for a draw culled in D3" drawn;
+
+      -- replays leave in retire order
+      if counts = counts_nonzero & (tagged_waiting(candidate) | drawn) then
+        if (exists e : table_index_t do table[e].phase = speculation_replay endexists) then
+          cover "commit waits for the replays of an earlier retire" true;
+          hold := true;
+        endif;
+        if retiring then
+          if retire.nonzero & tagged_waiting(retiring_sequence) then
+            hold := true;
+          endif;
+        endif;
+      endif;
+    else
+      hold := true;
+    endif;
+
+    if !hold then
       cover "retires in consecutive cycles" retiring;
       next_retire.valid := true;
       next_retire.sequence := candidate;
@@ -324,7 +387,7 @@ begin
   endif;
 
   -- apply fe_ transfer
-  if verdict.valid & ready then
+  if verdict_leaves then
     front_draw[verdict.draw].verdict_sent := true;
     undefine verdict;
     verdict.valid := false;
@@ -340,6 +403,7 @@ begin
 
   -- apply R2 bit write, pop and table scan
   if retiring then
+    assert !tagged_on_fe(retiring_sequence) "retire while fe_ holds a message with its sequence number";
     visible[retire.volume] := retire.nonzero;
     assert queued > 0 & head = retiring_sequence "retire of an entry that is not the head";
     undefine queue[index_of(head)];
@@ -481,7 +545,7 @@ ruleset ready : boolean; counts : counts_t do
   ruleset v : volume_t do
     rule "cycle with BEGIN"
       begins < begin_limit & exists s : slot_t do front_slot[s].phase = slot_free endexists &
-      !(decision_stage.valid & verdict.valid & !ready)
+      !stalled(ready)
     ==>
     var offer : command_t;
         chosen : boolean;
@@ -502,7 +566,7 @@ ruleset ready : boolean; counts : counts_t do
     end;
 
     rule "cycle with DRAW"
-      draws < draw_count & !(decision_stage.valid & verdict.valid & !ready)
+      draws < draw_count & !stalled(ready)
     ==>
     var offer : command_t;
     begin
@@ -517,7 +581,7 @@ ruleset ready : boolean; counts : counts_t do
 
   ruleset s : slot_t do
     rule "cycle with END"
-      front_slot[s].phase = slot_open & !(decision_stage.valid & verdict.valid & !ready)
+      front_slot[s].phase = slot_open & !stalled(ready)
     ==>
     var offer : command_t;
     begin

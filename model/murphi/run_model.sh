@@ -7,7 +7,7 @@ deadlock=$3
 shift 3
 
 here=$(cd "$(dirname "$0")" && pwd)
-build=$here/../../build/model
+build=${model_build:-$here/../../build/model}
 limit=300
 mkdir -p "$build"
 
