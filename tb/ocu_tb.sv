@@ -369,8 +369,10 @@ module ocu_tb;
     int seq;
     int accepted;
     int retired;
+    int taken;
     int order;
     logic [41:0] sum;
+    logic [41:0] returned;
     logic done;
   } end_t;
   end_t ends [$];
@@ -421,6 +423,18 @@ module ocu_tb;
     logic is_replay;
   } deferred_t;
   deferred_t deferred [$];
+
+  // speculative culls that the front end holds, each until its replay or a zero result with its seq
+  typedef struct packed {
+    int id;
+    int query;
+    int seq;
+    logic replay_due;
+  } held_t;
+  held_t held [$];
+  int fe_current_replay;
+  int qr_current_query;
+  int qr_taken_query;
 
   bit [63:0] open_slots;
   bit speculate_disable;
@@ -490,6 +504,9 @@ module ocu_tb;
     last_replay_query = -1;
     speculative.delete();
     deferred.delete();
+    held.delete();
+    qr_current_query = -1;
+    qr_taken_query = -1;
     open_slots = 64'd0;
     speculate_disable = 1'b0;
     for (int k = 0; k < 4; k++)
@@ -771,8 +788,10 @@ module ocu_tb;
         e.seq = ends.size() % 64;
         e.accepted = cycle;
         e.retired = -1;
+        e.taken = -1;
         e.order = path_count - 1;
         e.sum = 42'd0;
+        e.returned = 42'd0;
         e.done = 1'b0;
         ends.push_back(e);
       end
@@ -884,6 +903,7 @@ module ocu_tb;
     end_t e;
     logic [41:0] sum = 42'd0;
     n_qr++;
+    qr_current_query = -1;
     if (end_head >= ends.size()) begin
       fail($sformatf("query result %h with no ended query", d));
       return;
@@ -904,8 +924,10 @@ module ocu_tb;
                      d[63:58], d[57:48], d[47:6], d[5:0], e.slot, e.bv, sum, e.seq));
     e.retired = cycle;
     e.sum = sum;
+    e.returned = d[47:6];
     e.done = 1'b1;
     ends[end_head] = e;
+    qr_current_query = end_head;
     end_head++;
   endfunction
 
@@ -915,6 +937,32 @@ module ocu_tb;
       fail($sformatf("query results taken in cycles %0d and %0d, at most one leaves every two cycles", last_qr_transfer, cycle));
     last_qr_transfer = cycle;
     generator_retired(int'(d[63:58]));
+    qr_taken_query = qr_current_query;
+    if (qr_current_query >= 0)
+      release_held(qr_current_query, d[47:6] == 42'd0);
+  endfunction
+
+  // The front end takes a result with seq S as the release of every speculative cull with seq S that it
+  // holds, or as the notice of their replays, so each of them must belong to this query.
+  function automatic void release_held(int query, bit zero);
+    end_t q = ends[query];
+    q.taken = cycle;
+    ends[query] = q;
+    for (int i = held.size() - 1; i >= 0; i--) begin
+      held_t h = held[i];
+      if (h.seq != q.seq)
+        continue;
+      if (h.query < query)
+        fail($sformatf("query result seq %0d (slot %0d) taken on qr_ while draw %0d, culled speculatively on an earlier query with seq %0d, still waits for its replay on fe_: a front end takes the result as that draw's release",
+                       q.seq, q.slot, h.id, h.seq));
+      else if (h.query > query)
+        fail($sformatf("query result seq %0d (slot %0d) taken on qr_ after the speculative cull of draw %0d on a later query with seq %0d: a front end takes the result as that draw's release",
+                       q.seq, q.slot, h.id, h.seq));
+      else if (zero)
+        held.delete(i);
+      else
+        held[i].replay_due = 1'b1;
+    end
   endfunction
 
   function automatic void first_fe(logic [31:0] d);
@@ -927,6 +975,7 @@ module ocu_tb;
     vector_output(1, 64'(d));
     fe_current_kind = kind;
     fe_current_draw = -1;
+    fe_current_replay = -1;
     if (kind == 3) begin
       int found = -1;
       n_replays++;
@@ -945,6 +994,7 @@ module ocu_tb;
         fail($sformatf("replay %h of draw %0d for query %0d after a replay for the later query %0d",
                        d, id, speculative[found].query, last_replay_query));
       last_replay_query = speculative[found].query;
+      fe_current_replay = found;
       speculative[found].replayed = 1'b1;
       speculative[found].replay_cycle = cycle;
       draw_replayed[id] = 1'b1;
@@ -980,6 +1030,14 @@ module ocu_tb;
   endfunction
 
   function automatic void taken_fe();
+    if (fe_current_kind == 3 && fe_current_replay >= 0)
+      for (int i = 0; i < held.size(); i++)
+        if (held[i].id == speculative[fe_current_replay].id && held[i].query == speculative[fe_current_replay].query) begin
+          held.delete(i);
+          break;
+        end
+    if (fe_current_kind == 2 && fe_current_draw >= 0 && draws[fe_current_draw].query >= 0)
+      hold_speculative(draws[fe_current_draw]);
     if (fe_current_kind == 3 && generator_on && !closing)
       for (int k = 0; k < 4; k++)
         if (chance(500)) begin
@@ -1000,6 +1058,26 @@ module ocu_tb;
       speculative.push_back(s);
       n_speculative++;
     end
+  endfunction
+
+  // a speculative cull must reach the front end before the result that would release it
+  function automatic void hold_speculative(draw_t w);
+    end_t q = ends[w.query];
+    held_t h;
+    if (q.taken >= 0)
+      fail($sformatf("speculative cull of draw %0d (seq %0d) taken on fe_ after its query's result (slot %0d, sum %0d) was taken on qr_ in cycle %0d: a front end holds the draw until a replay or a zero result with that seq",
+                     w.id, q.seq, q.slot, q.returned, q.taken));
+    else if (qr_taken_query >= 0 && last_qr_transfer == cycle && ends[qr_taken_query].seq == q.seq)
+      fail($sformatf("speculative cull of draw %0d (seq %0d) taken on fe_ in the cycle of the result of an earlier query with that seq: a front end takes the result as the draw's release",
+                     w.id, q.seq));
+    // a cull that comes after its own zero result is never released, so it is not held
+    if (q.taken >= 0 && q.returned == 42'd0)
+      return;
+    h.id = w.id;
+    h.query = w.query;
+    h.seq = q.seq;
+    h.replay_due = q.taken >= 0;
+    held.push_back(h);
   endfunction
 
   // allowed outcomes of a predicated draw, judged once the retire times around it are known
@@ -2083,6 +2161,11 @@ module ocu_tb;
     int ty;
     directed_defaults();
     wait_cycles(SWEEP_WINDOW + 20);
+    if (part != "all") begin
+      late_beats();
+      drain();
+      return;
+    end
 
     // update and cull read of one tile
     tile = 2 * 64 + 3;
@@ -2397,7 +2480,96 @@ module ocu_tb;
       wait_cycles(SWEEP_WINDOW + 40);
       probe_listed();
     end
+    late_beats();
     drain();
+  endtask
+
+  // tiles of local rows 16 and 17, one to a word, in the middle of the bank where a sweep in either
+  // order arrives last
+  function automatic int late_tile(int i);
+    return (16 + i % 2) * 64 + 4 * ((i / 2) % 16);
+  endfunction
+
+  // A SUMMARY_CLEAR starts a sweep, and link k then gets updates of the new epoch, which wait for the
+  // sweep and fill its update path. The beat at place is replaced by the given one. Returns the number
+  // of beats taken once drK_ready has stayed low for 16 cycles.
+  task automatic fill_link(int k, int count, int place, logic [117:0] beat, output int taken);
+    int already;
+    int low = 0;
+    int start;
+    cmd_queue.push_back(cmd_clear());
+    wait_quiet(100);
+    wait_cycles(NEW_EPOCH_DELAY + 4);
+    already = n_link_beats[k];
+    for (int i = 0; i < count; i++)
+      if (i == place)
+        dr_queue[k].push_back(beat);
+      else
+        push_update(k, late_tile(i), 16'h0000, 16'h0100);
+    start = cycle;
+    while (low < 16 && cycle - start < 200) begin
+      step();
+      low = dr_ready[k] ? 0 : low + 1;
+    end
+    taken = n_link_beats[k] - already;
+  endtask
+
+  // A sample beat of a slot, taken on drK_ after the slot's end beat and before its QUERY_END, counts
+  // with that query also while the link holds it behind updates that wait for a sweep. Depth counts
+  // back from the last beat that the link takes before it stalls: 0 and 1 are the spine's skid entry
+  // and port register, 2 the slice's buffer, and at 3 the beat carries an update of its own and heads
+  // the slice's buffer. At depth -1 the beat waits at the port and is taken as drK_ready rises.
+  task automatic late_beats();
+    int capacity;
+    int k = 0;
+    wait_settled(1000);
+
+    // beats that the link takes before it stalls
+    fill_link(k, 24, -1, 118'd0, capacity);
+    wait_settled(1000);
+    note($sformatf("late beats: link %0d takes %0d updates during a sweep", k, capacity));
+    if (capacity < 5 || capacity >= 24) begin
+      fail($sformatf("late beats: link %0d took %0d of 24 updates during a sweep, so it never held a beat", k, capacity));
+      return;
+    end
+
+    for (int depth = -1; depth <= 3; depth++) begin
+      int slot = 16 + depth;
+      int place = depth < 0 ? capacity : capacity - 1 - depth;
+      logic [63:0] mask = depth < 0 ? 64'hFF : ones(9 + depth);
+      logic [117:0] beat = with_samples(beat_base(), slot, mask, 1'b0);
+      string where = $sformatf("sample beat %0d deep in link %0d", depth, k);
+      int query;
+      int taken;
+      int beats;
+      if (depth < 0)
+        where = $sformatf("sample beat taken on link %0d as drK_ready rises", k);
+      if (depth == 3)
+        beat = with_update(beat, int'(epoch + 2'd1), late_tile(place), 16'h0000, 16'h0100);
+      cmd_queue.push_back(cmd_begin(slot));
+      for (int j = 0; j < 4; j++)
+        push_count(j, slot, 20 + 7 * j, 1'b1);
+      wait_quiet(300);
+      beats = n_link_beats[k];
+      fill_link(k, depth < 0 ? capacity + 1 : capacity, place, beat, taken);
+      if (depth < 0) begin
+        int start = cycle;
+        while (n_link_beats[k] - beats <= capacity && cycle - start < 1000)
+          step();
+        if (taken != capacity || n_link_beats[k] - beats <= capacity)
+          fail($sformatf("late beats, %s: %0d beats taken before the stall, %0d expected, and the sample beat %s",
+                         where, taken, capacity, n_link_beats[k] - beats > capacity ? "was taken" : "was never taken"));
+      end else if (taken != capacity || dr_ready[k])
+        fail($sformatf("late beats, %s: %0d beats taken, %0d expected, and drK_ready is %b", where, taken, capacity, dr_ready[k]));
+      query = ends.size();
+      cmd_queue.push_back(cmd_end(slot, 668 + depth));
+      wait_settled(1000);
+      if (query >= ends.size() || !ends[query].done)
+        fail($sformatf("late beats, %s: no result for slot %0d", where, slot));
+      else if (ends[query].returned != ends[query].sum)
+        fail($sformatf("late beats, %s: slot %0d returned %0d, expected %0d with the %0d samples taken after its end beat and before its QUERY_END; a beat after the end beat and before the readout counts with the same query",
+                       where, slot, ends[query].returned, ends[query].sum, $countones(mask)));
+    end
   endtask
 
   task automatic test_review();
@@ -2639,6 +2811,11 @@ module ocu_tb;
     int first;
     directed_defaults();
     wait_cycles(20);
+    if (part != "all") begin
+      release_order();
+      drain();
+      return;
+    end
 
     // a draw inside an open query, predicated on an older ended query
     cmd_queue.push_back(cmd_begin(1));
@@ -2881,7 +3058,78 @@ module ocu_tb;
       for (int bv = 0; bv < 1024; bv++)
         expect_kind((first + bv) % 16384, pass == 0 || pass == 2 ? 1 : 0, "visibility bit");
     end
+    release_order();
     drain();
+  endtask
+
+  // The front end matches a result to the speculative culls that it holds by seq alone. A result must
+  // therefore follow the culls of its own query on fe_, and must wait for the replays of the query 64
+  // retires earlier, while fe_ready is low.
+  task automatic release_order();
+    int id;
+    int first;
+    int taken;
+    int query;
+    int rise;
+    wait_settled(1000);
+
+    // six speculative culls held on fe_ while their query retires with a zero sum
+    if (part == "all" || part == "release_culls") begin
+      fe_force = 0;
+      query = ends.size();
+      cmd_queue.push_back(cmd_end(38, 89));
+      first = next_id;
+      repeat (6)
+        void'(push_draw(89, 1'b1));
+      wait_cycles(20);
+      push_end_beats(38, 0);
+      wait_cycles(100);
+      fe_force = 1;
+      rise = cycle;
+      wait_settled(1000);
+      expect_kind(first, 2, "speculative culls held on fe_ across their retire");
+      if (!ends[query].done)
+        fail("speculative culls held on fe_ across their retire: no result");
+      else
+        note($sformatf("release order: fe_ready high from cycle %0d, result seq %0d taken in cycle %0d",
+                       rise, ends[query].seq, ends[query].taken));
+    end
+
+    // a replay held on fe_ while 63 more queries retire, then a query with its seq
+    if (part == "all" || part == "release_replay") begin
+      query = ends.size();
+      cmd_queue.push_back(cmd_end(13, 858));
+      fe_force = 0;
+      id = push_draw(858, 1'b1);
+      wait_draw(id, 200);
+      taken = n_speculative;
+      fe_force = 1;
+      step();
+      fe_force = 0;
+      expect_kind(id, 2, "replay held across 64 retires");
+      if (n_speculative != taken + 1)
+        fail("replay held across 64 retires: the speculative cull was not taken in the cycle with fe_ready high");
+      push_end_beats(13, 31);
+      wait_results(n_qr + 1, 500);
+      for (int s = 0; s < 64; s++)
+        if (s != 13) begin
+          cmd_queue.push_back(cmd_end(s, 600 + s));
+          push_end_beats(s, 0);
+        end
+      wait_results(n_qr + 63, 3000);
+      cmd_queue.push_back(cmd_end(33, 859));
+      push_end_beats(33, 0);
+      wait_cycles(100);
+      fe_force = 1;
+      rise = cycle;
+      wait_settled(1000);
+      if (ends[ends.size() - 1].seq != ends[query].seq)
+        fail($sformatf("replay held across 64 retires: seq %0d and %0d", ends[query].seq, ends[ends.size() - 1].seq));
+      else
+        note($sformatf("release order: fe_ready high from cycle %0d, second result seq %0d taken in cycle %0d",
+                       rise, ends[query].seq, ends[ends.size() - 1].taken));
+      expect_replay(id, 1'b1, "replay held across 64 retires");
+    end
   endtask
 
   task automatic test_backpressure();
