@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 through it and recomputing its budgets. Findings R1 to R14 come from the review of the first plan, and
 R15 to R20 from the review of the specification built on it. R21 to R24 are architecture changes made
 while the RTL was written and measured, R25 and R26 come from the first full pass to GDS, R27 to R29
-from its closure, and F1 to F4
+from its closure, and F1 to F6
 are the findings of the protocol models (*Protocol
 models*, section Findings). Each finding below was fixed in the plan or the specification as stated, and
 no requirement was eased. A covering run written as ``+test=NAME`` is a run of the top-level testbench.
@@ -330,6 +330,26 @@ not exist yet is marked planned.
        sequence number (*Interface and behaviour*, section Front-end link).
      - * ``make model``, message model
        * ``+test=predicate``, release on a zero sum
+   * - F5
+     - high
+     - A query's result leaves on ``qr_`` while the kind 2 verdicts of draws tagged with that query wait
+       on ``fe_`` (``fe_ready`` low). The front end then takes the verdicts after their release and holds
+       the draws until a later result with the same sequence number, 64 queries later.
+     - A retire waits until every kind 2 verdict tagged with the head's sequence number has been
+       accepted, counting a draw in D3 that can still be culled speculatively under it.
+     - * ``make model``, both models
+       * ``make model-seeds``, seeds ``messages_retire_ignores_fe`` and ``pipeline_commit_ignores_d3``
+       * ``+test=predicate``, part ``release_culls``, and the bench's front-end checker in every run
+   * - F6
+     - high
+     - A replay tagged S waits on ``fe_`` while 63 more queries retire, and the next query with sequence
+       number S returns zero. The front end takes that result as the release of the replayed draw, which
+       its own query found visible.
+     - A retire also waits while a replay tagged with the head's sequence number has still to be
+       accepted on ``fe_``.
+     - * ``make model``, message model
+       * ``make model-seeds``, seed ``messages_retire_ignores_replays``
+       * ``+test=predicate``, part ``release_replay``
 
 The first revision of the rule allowed two waiting commands, while the registered ``cmd_ready`` lets a
 third into the command port register. The ``predicate`` run failed on that case until the specification
@@ -338,9 +358,10 @@ was corrected to three.
 Release 1.1
 -----------
 
-The change of release 1.1 (*Design plan*, section Release 1.1) was reviewed against the requirements,
-the plan's section on it, the specification and the RTL that it touches. Findings E1 to E5 were fixed in
-the plan or the specification as stated. E6 came from running the release 1.0 bench on the patched RTL.
+The change of release 1.1 (*Release 1.1*, section How release 1.1 was built) was reviewed against the
+requirements, the plan's section on it, the specification and the RTL that it touches. Findings E1 to E5
+were fixed in the plan or the specification as stated. E6 came from running the release 1.0 bench on the
+patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -408,5 +429,61 @@ the plan or the specification as stated. E6 came from running the release 1.0 be
      - The specification says that a driver that wrote bit 2 with any value but 0 turns speculation off.
        The unchanged bench's 7 runs stay as listed misses. The patched bench keeps bit 2 clear in the
        1.0 runs and writes it at random in ``random_config``.
-     - * configuration ``ocu_cluster_eco_bench_1_0``, the 7 runs listed in ``signoff/pending``
+     - * configuration ``ocu_cluster_eco_bench_1_0`` (``eco/signoff``), the 7 runs listed in
+         ``signoff/pending`` at commit 7208292
        * ``+test=random_config``
+
+Result order and late sample beats
+----------------------------------
+
+The retire's new order against ``fe_`` (F5, F6), the wait of the ask and the readout for sample beats of
+the asked slot, and the rule on compare_greater were reviewed against the requirements, the plan and the
+specification by working concrete cases through them. Q1 was fixed in the RTL and the specification,
+Q2 to Q5 in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - medium
+     - With ``qr_ready`` low, QUERY_END commands for slots that are not open fill the retire queue. The
+       head A (sequence number S) retires and its result waits in the ``qr_`` register, so the next
+       QUERY_END B gets S again, and a draw on B's volume is culled speculatively under S and accepted
+       on ``fe_``. The front end then takes A's result as the release of that draw.
+     - A result that waits for ``qr_`` counts as a retire queue entry, so a QUERY_END waits until the
+       result that carried its sequence number has been accepted.
+     - * ``+test=predicate``, part ``release_reuse``, and the bench's front-end checker
+   * - Q2
+     - medium
+     - Compare less, tile T tightened by an update accepted in cycle 1000. CONFIG_WRITEs in cycles 1010
+       (culling off, compare greater) and 1020 (culling on) keep the first rule, yet a request in cycle
+       1030 may still use T's summary from before the update and cull a visible primitive.
+     - cull_enable stays 0 from the write that changes compare_greater until 4 cycles after the next
+       SUMMARY_CLEAR.
+     - * none: a rule for the driver, which the cluster cannot check (listed)
+   * - Q3
+     - low
+     - A front end that holds ``fe_ready`` low until its own command is taken stalls ``cmd_`` with the
+       DRAW that waits for ``fe_`` room, and both wait for ever.
+     - ``fe_ready`` must not depend on ``cmd_ready`` or on ``qr_``.
+     - * every bench run: ``fe_ready`` is driven independently of the other ports
+   * - Q4
+     - low
+     - A stream of sample beats of slot s after its end beat keeps a beat of s in a port register in
+       every cycle, so the ask for s never goes.
+     - The specification states that the readout waits for such beats, so a stream of them delays the
+       result. No bound is built (listed).
+     - * ``+test=meet``, part ``late_beats``, for single late beats
+   * - Q5
+     - low
+     - A reset drops the table and the result of a query whose draw the front end holds as kind 2. The
+       next QUERY_END after the reset gets sequence number 0 again, and its result releases the old draw.
+     - A reset ends every held kind 2 draw with neither a release nor a replay, and the front end is reset
+       with the cluster or renders those draws first.
+     - * ``+test=reset``: the bench's front-end model drops its held draws at a reset

@@ -335,7 +335,8 @@ query has still to be accepted on ``fe_``. The front end must therefore take ``f
 pending at the front end: 16 in the speculation table, 16 released by a result that waits for ``qr_``, and
 2 whose replays wait in the ``fe_`` output registers. A replay whose kind 2 verdict has been accepted goes
 ahead of the verdicts that wait in the cluster, so replays never wait behind a stream of draws. The order
-among the replays of one retire is free.
+among the replays of one retire is free. The verdicts and replays that a result waits for are accepted
+on ``fe_`` in an earlier cycle than the result on ``qr_``.
 
 Depth-result beat (``drK_data``)
 --------------------------------
@@ -424,9 +425,10 @@ that slot accepted since the slot's last readout. A slot with no beat since its 
 reset, reads zero. Counts are never cleared by a write. Beats of one slot in consecutive cycles are all
 counted.
 
-A slot's end flag is set when its end beat has been added. A beat that arrives for the slot after its end
-beat and before its readout is added to the same count and returned with it; a beat after the readout
-counts toward the slot's next query.
+A slot's end flag is set when its end beat has been added. A beat of the slot that is accepted on
+``drK_`` after its end beat and before the QUERY_END is added to the same count and returned with it. The
+readout itself is not seen at the ports, so a beat accepted after the QUERY_END counts toward this query
+or toward the slot's next one.
 
 Retire
 ------
@@ -542,8 +544,9 @@ Cases where requests meet
    * - retire readout and the slot's end beat
      - The readout waits for the end beat and includes it.
    * - sample beat after the end beat
-     - Counted with the same query if it comes before the readout, else with the next. The readout waits
-       for such beats while they are in the cluster, so a stream of them delays the result.
+     - Counted with the same query if accepted before the QUERY_END, else with the same query or the
+       next. The readout waits for such beats while they are in the cluster, so a stream of them delays
+       the result.
    * - configuration write in flight
      - A request accepted 4 or more cycles after the CONFIG_WRITE uses the new values; one accepted in the
        same cycle or earlier uses the old ones; in between either, but one configuration for all slices.
