@@ -460,6 +460,7 @@ module ocu_tb;
   int phase_cycles [4];
   int phase_requests [4];
   int phase_beats [4];
+  int phase_link_beats [4][4];
   int phase_latency [4];
   int phase_fastest [4];
   int phase_results [4];
@@ -473,8 +474,10 @@ module ocu_tb;
       phase_latency[p] = 0;
       phase_fastest[p] = 1000000;
       phase_results[p] = 0;
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
         phase_stalls[p][k] = 0;
+        phase_link_beats[p][k] = 0;
+      end
     end
     measure_phase = 0;
   endfunction
@@ -836,8 +839,10 @@ module ocu_tb;
   function automatic void accept_beat(int k, logic [117:0] d);
     n_beats++;
     n_link_beats[k]++;
-    if (measure_phase > 0)
+    if (measure_phase > 0) begin
       phase_beats[measure_phase]++;
+      phase_link_beats[measure_phase][k]++;
+    end
     if (d[43]) begin
       event_t e = '0;
       int tile = int'(d[42:32]);
@@ -1924,6 +1929,7 @@ module ocu_tb;
 
   task automatic test_workload();
     real rate;
+    real link_rate [4];
     directed_defaults();
     idle_junk = 1'b0;
     work_gap = 0;
@@ -1952,6 +1958,12 @@ module ocu_tb;
     $display("FIGURE cull_latency_updates_cycles %0d", phase_latency[2]);
     if (phase_latency[2] > 32)
       fail($sformatf("latency with updates on every beat %0d cycles, the specification's bound is 32", phase_latency[2]));
+
+    for (int k = 0; k < 4; k++)
+      link_rate[k] = 100.0 * real'(phase_link_beats[2][k]) / real'(phase_cycles[2]);
+    note($sformatf("beat rate with updates on every beat over %0d cycles: link 0 %0.1f%%, link 1 %0.1f%%, link 2 %0.1f%%, link 3 %0.1f%%, all links %0.1f%%",
+                   phase_cycles[2], link_rate[0], link_rate[1], link_rate[2], link_rate[3],
+                   100.0 * real'(phase_beats[2]) / real'(4 * phase_cycles[2])));
   endtask
 
   // random traffic on every interface
@@ -3064,13 +3076,17 @@ module ocu_tb;
 
   // The front end matches a result to the speculative culls that it holds by seq alone. A result must
   // therefore follow the culls of its own query on fe_, and must wait for the replays of the query 64
-  // retires earlier, while fe_ready is low.
+  // retires earlier, while fe_ready is low. A result waiting for qr_ keeps its seq from a new QUERY_END.
   task automatic release_order();
     int id;
     int first;
     int taken;
     int query;
     int rise;
+    int reuse;
+    int base;
+    int results;
+    int decided;
     wait_settled(1000);
 
     // six speculative culls held on fe_ while their query retires with a zero sum
@@ -3129,6 +3145,64 @@ module ocu_tb;
         note($sformatf("release order: fe_ready high from cycle %0d, second result seq %0d taken in cycle %0d",
                        rise, ends[query].seq, ends[ends.size() - 1].taken));
       expect_replay(id, 1'b1, "replay held across 64 retires");
+    end
+
+    // a full retire queue on a held qr_, then a QUERY_END and a predicated draw that would reuse the
+    // seq of the head's result
+    if (part == "all" || part == "release_reuse") begin
+      wait_retired(1000);
+      qr_force = 0;
+      query = ends.size();
+      results = n_qr;
+      for (int s = 0; s < 64; s++)
+        cmd_queue.push_back(cmd_end((21 + s) % 64, s == 0 ? 871 : 800 + s));
+      wait_commands(n_commands + 64, 400, "seq reuse: 64 QUERY_END commands");
+      base = n_commands;
+      reuse = ends.size();
+      cmd_queue.push_back(cmd_end(21, 872));
+      id = push_draw(872, 1'b1);
+      first = push_draw(873, 1'b0);
+      void'(push_draw(873, 1'b0));
+      wait_cycles(40);
+
+      // the queue is full, so the QUERY_END, the draw and one more command wait
+      if (n_commands - base != 3 || cmd_ready || draw_kind[id] >= 0 || n_qr != results)
+        fail($sformatf("seq reuse: with 64 queries queued, %0d of 4 commands taken, cmd_ready %b, draw %0d kind %0d, %0d results",
+                       n_commands - base, cmd_ready, id, draw_kind[id], n_qr - results));
+
+      // the head retires and its result waits on qr_
+      push_end_beats(21, 4);
+      wait_results(results + 1, 500);
+      wait_cycles(100);
+      if (!qr_valid || ends[query].taken >= 0)
+        fail($sformatf("seq reuse: result seq %0d left qr_ with qr_ready low", ends[query].seq));
+      if (draw_kind[id] >= 0 || n_commands - base != 3 || cmd_ready)
+        fail($sformatf("seq reuse: result seq %0d waits on qr_, yet the QUERY_END that reuses its seq went on (draw %0d kind %0d, %0d of 4 commands taken, cmd_ready %b)",
+                       ends[query].seq, id, draw_kind[id], n_commands - base, cmd_ready));
+
+      // release the result, then retire the rest with a nonzero sum for the reused seq
+      qr_force = 1;
+      wait_draw(id, 500);
+      decided = -1;
+      foreach (draws[i])
+        if (draws[i].id == id)
+          decided = draws[i].first_valid;
+      for (int s = 22; s < 64 + 21; s++)
+        push_end_beats(s % 64, 0);
+      push_end_beats(21, 9);
+      wait_results(results + 65, 3000);
+      wait_settled(1000);
+      if (ends[reuse].seq != ends[query].seq)
+        fail($sformatf("seq reuse: the QUERY_END behind 64 others has seq %0d, the head had %0d", ends[reuse].seq, ends[query].seq));
+      if (ends[query].taken < 0 || decided < 0 || ends[query].taken >= decided)
+        fail($sformatf("seq reuse: draw %0d decided in cycle %0d, result seq %0d taken in cycle %0d",
+                       id, decided, ends[query].seq, ends[query].taken));
+      else
+        note($sformatf("seq reuse: result seq %0d waited on qr_ from cycle %0d to %0d, draw %0d on the new query decided in cycle %0d",
+                       ends[query].seq, ends[query].retired, ends[query].taken, id, decided));
+      expect_kind(id, 2, "seq reuse");
+      expect_replay(id, 1'b1, "seq reuse");
+      expect_kind(first, 0, "seq reuse, draw behind");
     end
   endtask
 
