@@ -182,7 +182,8 @@ pipeline lacks is spent on a landing register for the slice verdicts at the spin
 100 um from the merge. With summary updates
 on every beat of every depth-result link, the cull side gives bank cycles to update drains. The cull rate
 must then stay at or above 40% and the latency at or below 32 cycles; the bench's second workload phase
-measures both.
+measures both. Each depth-result link then takes about a quarter of the beats offered to it (26.3% to
+26.9% a link in that phase, with updates to random tiles), and its sample rate falls with it.
 
 Command link (``cmd_data``)
 ---------------------------
