@@ -391,12 +391,13 @@ cluster-gds: cluster-final slice-gds
 	      -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(CLUSTER)/klayout.lyt \
 	      -rd out_file=$(CLUSTER)/final.gds -r $(FLOW_HOME)/util/def2stream.py'
 
-# pictures of both levels' GDS, as committed in runs/ (ocu_slice_final.png, ocu_cluster_final.png)
+# pictures of both levels' GDS, as committed in runs/ (ocu_slice_final.png, ocu_cluster_final.png); the
+# top is drawn below M7, with V6 to M9 and the outline layers left out, so that the slices' cells show
 .PHONY: images
 images: slice-gds cluster-gds
 	mkdir -p build/images
 	$(PYTHON_EXE) flow/gds_image.py $(SLICE)/final.gds build/images/ocu_slice_final.png 500
-	$(PYTHON_EXE) flow/gds_image.py $(CLUSTER)/final.gds build/images/ocu_cluster_final.png 500
+	$(PYTHON_EXE) flow/gds_image.py $(CLUSTER)/final.gds build/images/ocu_cluster_final.png 500 65,70,75,80,85,88,90,97,98,100,235
 
 # worst-path excerpts of both levels' sign-off runs, as committed in runs/
 .PHONY: excerpts

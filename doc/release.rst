@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of Llandovery-OCU is commit 1594d1e. It was built by run R3, one ``make signoff`` from a clean
 clone of that commit with an empty ``build/``, an empty HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6``, and
 its hand-off views by ``make handoff`` on the same build. The commits that follow it change
-documentation and run records only. The runs are recorded in *Release runs R0 to R7*, and the tables of
+documentation and run records only. The runs are recorded in *Release runs R0 to R8*, and the tables of
 flat timing and the clock in *Flat timing and clock tables, run R3*. Figures that rest on the SRAMs'
 typical-only Liberty or power are estimates.
 
@@ -151,7 +151,7 @@ slice, the release 1.0 top, the changed top (``ocu_cluster_eco``) and the releas
 patched RTL (``ocu_cluster_eco_bench_1_0``), and the project's own checks on both tops.
 
 Release run R7 is one ``make signoff`` from a clean clone of 351a308 with an empty ``build/``, an empty
-HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6`` (3 h 3 min, exit status 0; *Release runs R0 to R7*). It gave:
+HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6`` (3 h 3 min, exit status 0; *Release runs R0 to R8*). It gave:
 
 ::
 

@@ -1,4 +1,4 @@
-Release runs R0 to R7
+Release runs R0 to R8
 =====================
 
 Each run is one ``make signoff`` from a clean clone with an empty ``build/``, an empty HOME and
