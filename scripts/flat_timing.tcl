@@ -185,6 +185,7 @@ foreach slice $slices {
 # few microns of wire inside the slice on the outside's account.
 set details [open [file rootname $out]_budgets.txt w]
 set unconnected {}
+set constant_buses [dict create]
 set worst [dict create]
 foreach slice $slices {
   set mean [dict get $means $slice]
@@ -213,6 +214,8 @@ foreach slice $slices {
     }
     if {$constant} {
       puts $details "$slice $port: constant in mode $mode"
+      regsub {\[\d+\]$} $port {} bus
+      dict set constant_buses [list $slice $bus $direction] $port
       continue
     }
 
@@ -318,6 +321,12 @@ foreach slice $slices {
 close $details
 if {[llength $unconnected]} {
   lappend lines "not connected inside the slice, so without a budget path: [join $unconnected {, }]"
+}
+dict for {key port} $constant_buses {
+  lassign $key slice bus direction
+  foreach side {max min} {
+    lappend lines [format "budget %s %-12s %-3s %s: constant in %s (%s)" $slice $bus $direction $side $mode $port]
+  }
 }
 dict for {key entry} $worst {
   lassign $key slice bus direction side

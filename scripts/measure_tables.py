@@ -28,6 +28,7 @@ FLAT_LINES = {
               rf"margin\s+{NUMBER} ps \((\S+)\)",
     "idle": rf"budget (\S+) (\S+)\s+(in|out)\s+(max|min):\s+{NUMBER} ps, idle in \w+ with scan_en low, "
             r"held to the shift budget \((\S+)\)",
+    "constant": r"budget (\S+) (\S+)\s+(in|out)\s+(max|min): constant in \w+ \((\S+)\)",
     "clock pin": rf"clock pin (\S+)/clk: {NUMBER} ps, window {NUMBER} to {NUMBER} ps",
     "crossing": rf"crossing (\S+) (\w+) (spine to slice|slice to spine): hold {NUMBER} ps, setup {NUMBER} ps, "
                 rf"(\d+) endpoints, hold buffers (\d+), at most (\d+) on a path \(worst hold at (\S+)\)",
@@ -163,6 +164,8 @@ def main():
                 entry = buses.setdefault((bus, direction, side), {}).setdefault(mode, {})
                 if "idle" not in entry or float(value) > float(entry["idle"]):
                     entry.update(idle=value, where=f"{slice_name} {corner}")
+            for slice_name, bus, direction, side, port in session.get("constant", []):
+                buses.setdefault((bus, direction, side), {}).setdefault(mode, {}).setdefault("constant", True)
     rows = []
     for (bus, direction, side), modes in sorted(buses.items()):
         row = [bus, direction, side]
@@ -173,8 +176,10 @@ def main():
             if "margin" in entry:
                 verdict = "met" if entry["margin"] >= 0 else "missed"
                 row += [entry["budget"], f"{ps(entry['value'])} ({entry['where']})", verdict]
-            else:
+            elif "idle" in entry:
                 row += ["shift", f"{ps(entry['idle'])} ({entry['where']})", "idle"]
+            else:
+                row += ["", "", "constant"]
         rows.append(row)
     out += [table(("ports", "dir", "delay", "func budget", "func worst", "func", "shift budget", "shift worst",
                    "shift"), rows), ""]
@@ -184,7 +189,8 @@ def main():
     out += ["Each figure is the worst bit's delay outside the slice in ps, read in that slice's placed context "
             "at that corner; a maximum delay must stay at or under the budget, a minimum delay at or over it. "
             "The scan ports' maximum delay in ``func`` is idle with ``scan_en`` low and held to the ``shift`` "
-            "budget (marked idle). A figure under a missed budget is marked with an asterisk.", ""]
+            "budget (marked idle), and ``scan_en`` itself is constant in ``func``. A figure under a missed budget "
+            "is marked with an asterisk.", ""]
     for mode in MODES:
         values = {}
         budgets = {}
@@ -199,6 +205,10 @@ def main():
                 key = (bus, direction, side)
                 budgets.setdefault(key, set()).add("shift")
                 values.setdefault(key, {})[slice_name, corner] = "idle"
+            for slice_name, bus, direction, side, port in session.get("constant", []):
+                key = (bus, direction, side)
+                budgets.setdefault(key, set()).add("")
+                values.setdefault(key, {})[slice_name, corner] = "constant"
         rows = []
         for key in sorted(values):
             if len(budgets[key]) != 1:
