@@ -566,12 +566,13 @@ one output for the spine and one for each slice, each placed near its slice, and
 reset once more. After a reset the slices sweep their summaries to neutral for 256 cycles, during which
 requests are accepted and unswept tiles test as visible.
 
-Release 1.1
------------
+Configuration and the front end
+-------------------------------
 
-Release 1.1 changes only the spine. Its ports, pins, outline and the placement of every release 1.0
-cell are those of release 1.0, and the slice and its views are the same files. Software sees one new
-field, ``speculate_disable`` in bit 2 of register 0x0 (*Interface and behaviour*, section Configuration
-registers), which a driver must write as 0 to keep release 1.0's behaviour. ``make eco-handoff`` writes the
-hand-off with the changed top in place of release 1.0's, and the hold slack at FF of the changed top is
-+5.1 ps against +10.0 ps for release 1.0 (ECO trial 5, run record *Release 1.1 ECO on the final top*).
+Software sees ``speculate_disable`` in bit 2 of register 0x0 (*Interface and behaviour*, section
+Configuration registers), which a driver writes as 0 to keep speculation on. The front end must take
+``fe_`` without waiting for ``qr_`` or ``cmd_``, hold up to 34 draws culled speculatively, and be reset
+with the cluster, and a driver turns culling off around a change of compare direction (*Interface and
+behaviour*, sections Front-end link, Configuration registers and Reset). The shift SDC times ``scan_en``
+at the shift budget of its level, 4,000 ps outside the top and 4,500 ps outside a slice, and the SRAMs'
+setup and hold checks carry a 10% guard in every SDC, because their Liberty is typical only.

@@ -167,7 +167,8 @@ read in a write cycle returns the old word in both.
 
 Both macros have every signal pin on the left edge on M4 and supply rails on M4 across their width. They
 have one typical Liberty view for every corner, with a clock-to-output of 218 ps and setup and hold of
-50 ps each. Timing derates them by 10%, and every figure that rests on them is an estimate. The macros have
+50 ps each. Timing derates their delays and their setup and hold checks by 10%, and every figure that
+rests on them is an estimate. The macros have
 no GDS and are streamed as empty cells.
 
 The tile mapping, the bank, word and half of each tile, and the neutral summary are given in *Interface
@@ -934,8 +935,11 @@ stage after global placement connects the chains to the scan ports.
 
 Clock gates are ICG cells behind the wrapper ``ocu_clock_gate``, with the test enable on ``scan_en``. The
 SRAM wrappers block every access while ``scan_en`` is high. In the ``shift`` mode the scan ports have 40%
-of the 10 ns period outside the cluster. The flow's SDC leaves ``scan_en`` free, so that shift paths get
-hold repair, and the sign-off modes hold it by case analysis.
+of the 10 ns period outside the cluster, ``scan_en`` too. The flow's SDC leaves ``scan_en`` free, so that
+shift paths get hold repair. The ``func`` mode holds it at 0 by case analysis, and the ``shift`` mode leaves
+it free with the port budget of its level, so that the flops behind the clock gates are clocked (the kit's
+ICG passes no clock edge in the timer while its test enable is held at 1) and ``scan_en``'s own paths are
+timed.
 
 Verification
 ------------

@@ -444,3 +444,103 @@ tops. The seven runs of the release 1.0 bench on the patched RTL stay in ``signo
 ``signoff run --record`` on the changed top of run R7 (SIGNOFF PASS ``ocu_cluster_eco``, 30 passed, record
 not applicable) renewed its rows in ``runs/signoff.csv``, which held trial 5's figures on run R3's top:
 setup 1.871 ps, hold 2.552 ps, cell area 4,842.7 um2, wire length 251,474 um, power 180.844 mW.
+
+Trial T8 and run R8: result order, late sample beats and the constraint repairs
+-------------------------------------------------------------------------------
+
+The repairs change both levels: the spine's retire and ``fe_`` output and the depth-result ports, the
+slice's ``ocu_dr_in`` and ``ocu_sample_count``, both shift SDCs (``scan_en`` free at the level's shift
+budget) and all four SDCs (the SRAMs' 10% guard on their setup and hold checks too). Release 1.1's
+``speculate_disable`` is part of the RTL from commit bff9d4b on, so the layout is built anew at both
+levels and the ECO of release 1.1 no longer runs (it stays in ``eco/``, for commit 7208292).
+
+Trial T8 is one ``make signoff`` from a clean clone of commit 5a267b7: release 1.1's RTL with the new
+constraints. It shows what the constraints alone do. The slice came out as in run R3 (setup +36.2 ps at
+SS, hold +12.3 ps at FF in the flow), the top's ECO stage added 2 cells and routed 3 nets with no new
+marker (setup -27.7 ps after detailed routing, +21.4 ps after the stage), and every timing, constraint
+and clock check of ``signoff run`` passed at both levels in both modes. The shift mode now times the
+flops behind the clock gates and ``scan_en``: the top's timed endpoints rose from 24,968 to 30,822, and
+the exceptions from 2 to 1 (the case analysis on ``scan_en`` is gone). Only ``record`` failed, on those
+figures. The stitching stage's check was run by hand on trial T8's placed top with the old shift SDC
+(``scan_en`` held at 1), and failed as it must::
+
+   SCAN FAIL unconstrained endpoint u_reset_pipe/spine_reset_n$_DFF_P_/SI
+   Error: scan_stitch.tcl, 235 1024 scan failures in the shift mode of ocu_cluster
+
+With the new shift SDC the same stage passes on the same database.
+
+Run R8 is one ``make signoff`` from a clean clone of commit 23a3ada, the repaired RTL, with an empty
+``build/``, an empty HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6``, started at 08:39. Its flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ocu_slice
+     - ocu_cluster
+   * - synthesis (cells)
+     - 14,085 (release 1.0: 13,986)
+     - 27,425
+   * - clock tree, setup at SS / hold at FF (ps)
+     - 
+     - +11.0 / +9.5 (3,075 hold buffers)
+   * - global route
+     - 
+     - +3.9 / +12.3
+   * - detailed route
+     - +21.9 / +8.7, 0 violations
+     - +15.0 / +9.0, 0 violations
+   * - ECO stage
+     - 
+     - 1 buffer for two pins 0.4 ps over the slew limit, 2 nets routed, markers 413 before and after
+
+``signoff run`` in the run:
+
+::
+
+   SIGNOFF FAIL ocu_slice (not signed off): 26 passed; failed: rtl, goals, record
+   SIGNOFF FAIL ocu_cluster (not signed off): 27 passed; failed: levels, goals, record
+
+- ``goals``: the slice's outline is 8,247.8 um2 against at most 8,176, and the top's 43,935 against at
+  most 43,600. The slice's synthesis has 99 cells more than release 1.0's, and the floorplan sizes the
+  outline at 52% starting utilization, so the outline grew by 0.9% and the top's with it.
+- ``rtl`` (slice): "415 of 1597 registers' next states differ from the RTL", with 258 RTL and 303 netlist
+  registers without a partner, all in arrays (``u_summary_update.entry_data`` and ``entry_tile``,
+  ``u_cull_in.fifo``, the lanes' ``bound``, ``u_bank_xbar.bank_write_data``). The same check proved all
+  50 outputs and all 444 macro inputs equal to the RTL, and gatesim passed on the final netlist from
+  four starts. Trial T8's slice, with release 1.0's slice RTL and the same register names in its final
+  netlist, passed the check. The cause was not found.
+- ``levels``: the slice's run did not pass.
+- ``record``: the new figures (timed endpoints, exceptions, slack, wire length).
+
+Every other check passed at both levels: timing in both modes at SS, TT and FF (slice setup +21.9 ps,
+hold +8.7 ps; top setup +15.0 ps, hold +8.9 ps), clocks, constrained, sdc, exceptions, crossings,
+electrical, routing, placement, macros, grid, ir (slice 0.474%, top 1.496%), drc, lvs, equiv, gatesim,
+bench, coverage (100% of lines and branches) and mutants (slice 90.0% and 85.0% of control mutants, top
+96.7% and 95.0%, by the design's own bench).
+
+The project's own checks:
+
+::
+
+   FLAT FAIL func SS: setup slack -4.3 ps in mode func at SS
+   FLAT FAIL func SS: crossing u_slice2 scan spine to slice: setup slack -4.3 ps
+   FLAT FAIL func FF: u_slice1/clk: clock latency 109.1 ps, budget 106.0 ps within 6.0
+   FLAT FAIL func FF: u_slice3/clk: clock latency 109.1 ps, budget 106.0 ps within 6.0
+   FLAT PASS shift SS
+   FLAT FAIL shift FF: u_slice1/clk: clock latency 109.1 ps, budget 106.0 ps within 6.0
+   CLOCK PASS func SS / func FF / shift SS / shift FF
+   TABLES FAIL: build/measure/flat_timing.txt: no func budget line for scan_en in max
+   SHARES PASS
+   RESET PASS
+
+- The func setup miss is the path from the port ``scan_in[14]`` through the port buffer ``input577``,
+  which drives 35.9 fF with a 241.5 ps slew to u_slice2's pin, and three hold buffers in the slice to
+  the first flop of a chain (``u_slice2/u_cull_in/fifo[1][71]``, pin SI). The path is idle in the
+  functional mode, where ``scan_en`` is low, and has the 10 ns period in the shift mode, where it passes.
+  The flat check times it against the functional SDC's 500 ps port budget.
+- The slice clock pins of u_slice1 and u_slice3 arrive at 109.1 ps at FF, 0.1 ps after the window of 103
+  to 109 ps (*Design plan*, section Slice budgets).
+- The tables stopped because ``scan_en`` has budget lines in the shift mode now and none in the
+  functional mode, where it is constant. Flat timing now writes a budget line for such a port, and the
+  tables mark it constant (commit 5484653).
