@@ -476,6 +476,9 @@ draw and that has not retired:
   the table is full or speculate_disable is 1, the draw is rendered and no table entry is written.
   Otherwise it is culled speculatively (kind 2, seq S) and entered in the table tagged S.
 
+An entry is free again from the retire that releases it, or from when its replay leaves the table for
+``fe_``.
+
 Whether a slot is open, and the value of speculate_disable, are judged at the draw's place in the command
 order: QUERY_BEGIN, QUERY_END and CONFIG_WRITE commands accepted after the draw do not change its
 decision. Setting speculate_disable leaves the entries already in the table as they are, and each of them
@@ -564,8 +567,7 @@ Cases where requests meet
    * - two queries on one volume
      - A draw waits on the youngest; each retire resolves only its own entries.
    * - speculation table full
-     - The draw is rendered. A released entry is free again from the retire that releases it, and a
-       replayed one from when its replay leaves the table for ``fe_``.
+     - The draw is rendered.
    * - retire queue full
      - The QUERY_END waits until the head retires and, when a result waits for ``qr_``, until it has been
        accepted; ``cmd_ready`` falls once a second command waits behind it, and a third may already stand

@@ -303,6 +303,29 @@ is left free.
      - 0 new in the changed region; 0 (decks)
      - 4,842.7
 
+   * - trial T8, both levels
+     - 5a267b7
+     - ocu_slice, ocu_cluster
+     - ``make signoff`` from a clean clone: release 1.1's RTL with the repaired constraints; every timing
+       and constraint check passes, record fails on the new figures
+     - +36.2 / +21.4 (flow)
+     - 0
+     - +12.3 / +7.2 (flow)
+     - 0
+     - 0 (router)
+     - 
+   * - run R8, both levels
+     - 23a3ada
+     - ocu_slice, ocu_cluster
+     - ``make signoff`` from a clean clone of the repaired RTL: not signed off; outline goals, the slice's
+       rtl register pairing and flat timing (-4.3 ps, FF clock pins 0.1 ps late) missed
+     - +21.9 / +15.0 (sign-off), -4.3 (flat)
+     - 0
+     - +8.7 / +8.9 (sign-off), +8.7 (flat)
+     - 0
+     - 0 (router and decks)
+     - 1,977.4 / 4,795.0
+
 .. toctree::
 
    first_synthesis
@@ -320,4 +343,5 @@ is left free.
    measure_tables_e1
    release_runs
    measure_tables_r3
+   measure_tables_r8
    mutants
