@@ -544,3 +544,20 @@ The project's own checks:
 - The tables stopped because ``scan_en`` has budget lines in the shift mode now and none in the
   functional mode, where it is constant. Flat timing now writes a budget line for such a port, and the
   tables mark it constant (commit 5484653).
+
+``signoff run --record`` for each level on a copy of run R8's flow folder, in a clean clone of commit
+5484653 (the bench with its final parts, and ``signoff/pending`` with the rows of the misses), renewed
+``runs/signoff.csv``:
+
+::
+
+   SIGNOFF OPEN ocu_slice (not signed off): 26 passed; open: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ocu_cluster (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other own checks of run R8 passed: the clock report (skew 97.3 ps at SS and 61.3 ps at FF, largest
+insertion 450.2 ps at a gated visibility flop, which the shift mode now clocks), the cell shares (hold
+buffers 4.98% and 6.21%, SLVT 24.76% and 23.00%), the reset simulation, the scan shift simulation
+through all 20 chains, and the floorplan and scan check (1,327 items, slice utilization 51.82% at the
+floorplan, channels 10.044 um). Flat timing and the tables, run again at commit 5484653 on run R8's
+databases, give the same two misses and the tables of *Flat timing and clock tables, run R8*. Run R8 is
+not a release: no hand-off was written from it.

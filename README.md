@@ -19,19 +19,23 @@ The specification is in `doc/` (reStructuredText): *Interface and behaviour* (`d
 
 ## Status
 
-The current design is not signed off. It carries the repairs of commit 23a3ada and its successors: a
-query result now waits for the kind 2 verdicts and replays on `fe_` that carry its sequence number, and a
-result waiting for `qr_` keeps its sequence number taken; a sample beat that arrives after its slot's end
-beat and before the QUERY_END is counted with that query, wherever it waits in the spine or the slice;
-the shift SDCs leave `scan_en` free at the level's shift budget, so the flops behind the clock gates are
-timed; and the SRAMs' 10% guard applies to their setup and hold checks. Release 1.1's `speculate_disable`
-is part of the RTL, so both levels were built anew. The bench has a front-end checker in every run and
-directed parts for each repair, each seen to fail on the RTL before its repair, and the protocol models
-check the new order (`make model`). The RTL is frozen at commit 23a3ada (*Design plan*, RTL freeze).
+The current design is not signed off. It carries these repairs, from commit 23a3ada on:
+
+- a query result waits for the kind 2 verdicts and replays on `fe_` that carry its sequence number, and a
+  result waiting for `qr_` keeps its sequence number taken;
+- a sample beat that arrives after its slot's end beat and before the QUERY_END is counted with that
+  query, wherever it waits in the spine or the slice;
+- the shift SDCs leave `scan_en` free at the level's shift budget, so the flops behind the clock gates are
+  timed, and the SRAMs' 10% guard applies to their setup and hold checks.
+
+Release 1.1's `speculate_disable` is part of the RTL, so both levels were built anew. The bench has a
+front-end checker in every run and a directed part for each repair, each seen to fail on the RTL before
+its repair, and the protocol models check the new order (`make model`). The RTL is frozen at commit
+23a3ada (*Design plan*, RTL freeze). No hand-off was written from the new layout.
 
 Run R8 (runs/release_runs.rst) is one `make signoff` from a clean clone of commit 23a3ada. Its sign-off
-runs pass every check of timing, clocks, constraints, layout, power, equivalence and function at both
-levels, and miss these, each listed in `signoff/pending`:
+runs pass every check of timing, clocks, constraints, layout, power and function at both levels, and
+the netlist equivalence check, and miss these, each listed in `signoff/pending`:
 
 - the slice's outline is 8,247.8 um2 against its goal of 8,176 (0.9% over), and the top's 43,935 against
   43,600: the repaired RTL synthesizes to 99 more slice cells, and the floorplan keeps the 52% starting
@@ -42,8 +46,10 @@ levels, and miss these, each listed in `signoff/pending`:
   u_slice2), which is idle in that mode, and the clock pins of u_slice1 and u_slice3 arrive at 109.1 ps at
   FF, 0.1 ps after their window.
 
-The top's `levels` check fails with the slice's run, and `record` on the new figures, which
-`signoff run --record` then renewed in `runs/signoff.csv` (commit RECORDCOMMIT). Release 1.1 stays commit
+In run R8 the top's `levels` check failed with the slice's run, and `record` on the new figures at both
+levels. `signoff run --record` on run R8's build at commit 5484653, with the rows above in
+`signoff/pending`, renewed `runs/signoff.csv` and gave SIGNOFF OPEN for both levels: the slice open on
+`rtl` and `goals`, the top on `goals` and on `levels`, which follows the slice. Release 1.1 stays commit
 351a308, signed off by run R7; its ECO (patches, stage script and sign-off configurations in `eco/`) is
 outside the build and CI and runs at commit 7208292. Release 1.0 stays commit 1594d1e, signed off by run
 R3 (*Release 1.0* and *Release 1.1* in `doc/`). Figures that rest on the SRAMs' typical-only Liberty or
@@ -123,7 +129,9 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CITIME
+the view source changes, because their digests include the paths of the views. CI took 28.6 minutes
+on a clean clone of commit fafe9b0 with an empty HOME while two sign-off runs shared the machine, and
+27.8 minutes on 8dd05e8 under a similar load, when it still ran release 1.1's configurations.
 
 | command | what it does |
 |---|---|
