@@ -469,6 +469,12 @@ figures. The stitching stage's check was run by hand on trial T8's placed top wi
 
 With the new shift SDC the same stage passes on the same database.
 
+Trial T8's own checks missed the slice clock windows too: u_slice1 and u_slice3 at 175.4 to 175.5 ps at
+SS (window 165 to 175) and 109.5 to 109.7 ps at FF (window 103 to 109), and the minimum output delay of
+``rc_count[39]`` of u_slice2 at -2.4 ps (budget 0). The clock pin misses therefore come with the new
+constraints on release 1.1's RTL already, not with the repaired RTL, and the top's tree aim
+(``SLICE_LATENCY_SS``) needs to be derived again for them.
+
 Run R8 is one ``make signoff`` from a clean clone of commit 23a3ada, the repaired RTL, with an empty
 ``build/``, an empty HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6``, started at 08:39. Its flow:
 

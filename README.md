@@ -99,8 +99,10 @@ and the depth-result port registers. The placed counts add the clock trees, the 
 slice, 4,082 in the spine) and the repeaters. No logic was added or removed to reach a size.
 
 Open:
-- the misses of run R8 above; the next run needs a slice floorplan held to the outline goal and a
-  stronger port buffer on the scan inputs, and the `rtl` check's pairing needs a cause;
+- the misses of run R8 above; the next run needs a slice floorplan held to the outline goal, a stronger
+  port buffer on the scan inputs and the top's tree aim at the slice clock pins derived again (trial T8,
+  with the new constraints on release 1.1's RTL, missed those windows as well), and the `rtl` check's
+  pairing needs a cause;
 - margins are thin: skew 97.3 ps against 100 at SS, with the gated visibility flops the latest sinks
   now that the shift mode clocks them;
 - clean builds no longer repeat run R3's slice placement (runs R4 to R7);
