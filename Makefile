@@ -63,7 +63,7 @@ SLICE_PLACE := FLOW_SDC=$(SLICE_SDC) FLOW_LAYERS=M2-M6 FLOW_DENSITY=0.62 FLOW_HA
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-place slice-views
 
 slice-synth:
-	$(STAGE) $(SLICE)/synth.v $(SLICE)/synth.log $(SLICE_RTL) flow/synthesis.mk flow/slice/config.mk $(SLICE_SDC) -- \
+	$(STAGE) $(SLICE)/synth.v $(SLICE)/synth.log $(SLICE_RTL) flow/synthesis.mk flow/slice/config.mk flow/slice/canonicalize.tcl $(SLICE_SDC) -- \
 	  $(call synthesize,slice,$(SLICE_RTL),$(SLICE))
 
 slice-floorplan: slice-synth

@@ -177,9 +177,11 @@ proc clock_net_create {name} {
 # The trunk runs 5.4 um east of the centre line. On the centre line it took the M5 track of the H's
 # north leg, which the router then laid on M7, and the north slice clock pins came 3 ps after the
 # south ones (first full pass). Off the line, both legs see the same free tracks.
+# A BUFx12 root put the slice clock pins 3 to 5 ps late in their windows (runs R8 and T8). The
+# BUFx12f root takes 4.7 ps off at SS and 2.6 ps at FF, swapped into run R8's routed top.
 set big BUFx12_ASAP7_75t_L
 set trunk_x [expr {$mid_x + 5.4}]
-set root [place_buffer clk_h_root $big $trunk_x [expr {$port_y - 3.0}]]
+set root [place_buffer clk_h_root BUFx12f_ASAP7_75t_L $trunk_x [expr {$port_y - 3.0}]]
 set centre [place_buffer clk_h_centre $big $trunk_x $centre_y]
 set north [place_buffer clk_h_north $big $mid_x $north_y]
 set south [place_buffer clk_h_south $big $mid_x $south_y]

@@ -9,3 +9,5 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 
 # the register file has no layout, so the merge must accept empty cells
 export GDS_ALLOW_EMPTY = fake.*
+
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/slice/canonicalize.tcl

@@ -41,19 +41,12 @@ set register_file_height [expr {[[$register_file getMaster] getHeight] / double(
 set macro_area [expr {4 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo) \
                       + ($register_file_width + 2 * $halo) * ($register_file_height + 2 * $halo)}]
 
-# outline 1.4 tall to 1 wide, whose core less the margins holds the target utilization
-set utilization 0.52
-set aspect 1.4
+# The outline was sized at RTL freeze for 52% (1.4 : 1, width on the M1 and M5 pitches, height on
+# rows) and is held since, because the outline goal and the top floorplan rest on it. Later repairs
+# of the RTL fill it a little further.
 set margin 1.08
-set core_target [expr {$scan_area / $utilization + $macro_area}]
-set linear [expr {2.0 * $margin * (1.0 + $aspect)}]
-set width [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
-
-# the width stays on the M1 and M5 pitches and the height on rows, so a mirrored copy keeps its grid
-set width_step 0.144
-set height_step 0.27
-set width [expr {round($width / $width_step) * $width_step}]
-set height [expr {round($aspect * $width / $height_step) * $height_step}]
+set width 76.464
+set height 106.920
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
