@@ -100,8 +100,8 @@ not exist yet is marked planned.
      - The outline was sized before the SDFH swap, so with 4,000 flops the placed slice started at 56.6%
        instead of 52%, and the utilization measure was not stated.
      - Utilization is the cell area after the swap over the core less macros and halos, and the outline
-       is sized from the synthesized area plus the swap's growth.
-     - * ``make slice-place``, floorplan stage: 52.0%
+       is sized at RTL freeze from the synthesized area plus the swap's growth, then held.
+     - * ``make slice-place``, floorplan stage: 52.0% at RTL freeze, 52.2% for the current synthesis
        * ``make check-floorplan``, utilization of the placed slice
    * - R10
      - medium
@@ -110,7 +110,8 @@ not exist yet is marked planned.
        macro arrangement.
      - The first synthesis count decides. The lanes stay at 8, the planned size is corrected to the
        count, and the outline and macro arrangement follow it. No logic is added to reach a size.
-     - * synthesis of the current RTL, 13,974 cells at 8 lanes (first synthesis 14,190), in
+     - * synthesis of the current RTL, 14,048 cells at 8 lanes (13,974 at RTL freeze, first synthesis
+         14,190), in
          ``make slice-place`` (*Design plan*, section Slice outline)
        * ``make check-floorplan``
    * - R11

@@ -465,33 +465,44 @@ halo of 2 um, so the macro term is
      -
      - 4,208.00
 
-The core lies 1.08 um inside the die on every side. The die width W is solved from
+The core lies 1.08 um inside the die on every side. At RTL freeze the die width W was solved from
 (W - 2.16)(1.4 W - 2.16) = A\ :sub:`std` / 0.52 + 4,208.00 um2 and rounded to a multiple of 0.144 um,
 the least common multiple of the M1 pitch (0.036 um) and the M5 pitch (0.048 um). The height is 1.4 W
 rounded to a multiple of the 0.27 um row. The mirrored copy then keeps its vertical tracks and its rows on
-grid. The flow's floorplan stage builds the outline below from the synthesized netlist.
+grid. The outline has been held at that size since, because the outline goal and the top floorplan rest
+on it, and the flow's floorplan stage sets it as given. Repairs of the RTL after the freeze fill it a
+little further.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - current synthesis, ``CULL_LANES`` = 8
+     - at RTL freeze
+     - current synthesis
    * - cells
      - 13,974 (13,969 standard cells and 5 macros)
+     - 14,048 (14,043 standard cells and 5 macros)
    * - flops
      - 1,838 DFFHQNx1
+     - 1,839 DFFHQNx1
    * - A\ :sub:`synth`
      - 1,725.7 um2
+     - 1,732.3 um2
    * - A\ :sub:`std`
      - 1,725.7 + 1,838 x 0.0729 = 1,859.7 um2
-   * - core area needed
+     - 1,732.3 + 1,839 x 0.0729 = 1,866.4 um2
+   * - core area needed at 52%
      - 1,859.7 / 0.52 + 4,208.00 = 7,784.3 um2
+     - 1,866.4 / 0.52 + 4,208.00 = 7,797.2 um2
    * - die (outline)
      - 76.464 x 106.920 um (531 x 0.144, 396 x 0.27)
+     - 76.464 x 106.920 um
    * - core
+     - 74.304 x 104.760 um
      - 74.304 x 104.760 um
    * - starting utilization
      - 1,859.7 / (74.304 x 104.760 - 4,208.00) = 52.0%
+     - 1,866.4 / (74.304 x 104.760 - 4,208.00) = 52.2%
 
 The first synthesis, of 14,190 cells, gave an outline of 76.608 x 107.190 um. The outline first planned
 for 24,000 cells was about 82 x 115 um, for an A\ :sub:`std` of about 2,500 um2.
@@ -520,8 +531,8 @@ The arrangement needs a core at least 92 um high (two banks, the 4 um gap betwee
 and below) and 63.8 um wide plus the two logic strips (the bank columns and channel, 47.44 um, their outer
 halos, 4 um, and the register file with its halos, 12.36 um). The height does not bind at 1.4 : 1, since
 the core is 104.76 um high. The width does. The core of 74.304 um leaves the two strips 10.50 um together.
-The area ratio (701.5 um2 west, 1,024.2 um2 east) gives the west strip 4.3 um, enough for the flops of the
-spine-side ports within 20 um of their pins, and the east strip 6.2 um. The rest of the logic also fills
+The area ratio of the current synthesis (692.4 um2 west, 1,039.9 um2 east) gives the west strip 4.2 um,
+enough for the flops of the spine-side ports within 20 um of their pins, and the east strip 6.3 um. The rest of the logic also fills
 the rows north and south of the bank columns, 7.2 um and 5.6 um high.
 
 Pins and layers
@@ -591,15 +602,25 @@ the coupling to neighbours. The longest of them, the net from the centre buffer 
 gap taps, has about 300 um of wire and four BUFx12 inputs, about 60 fF, so it carries about 40 uA on
 average at 1 GHz and 0.7 V. The kit's technology file gives no current limit for the layers.
 
-As built (``flow/cluster/cts.tcl``): a root BUFx12 at the clock port, the trunk to a BUFx12 at the die
+As built (``flow/cluster/cts.tcl``): a root BUFx12f at the clock port, the trunk to a BUFx12 at the die
 centre, which drives the two H nodes and the two gap taps; each H node drives the branch buffers of its
 two slices and a leaf tap for its half of the spine; each branch buffer drives its slice's clock pin and
-the tap of that slice's boundary registers. All are BUFx12 placed on free sites and held there. Before
+the tap of that slice's boundary registers. All but the root are BUFx12, and all are placed on free
+sites and held there. With a BUFx12 root the slice clock pins arrived 3 to 5 ps after the middle of their
+windows (174.2 ps at SS and 109.1 ps at FF in run R8), and the BUFx12f takes 4.7 ps off at SS and 2.6 ps
+at FF, measured by swapping it into run R8's routed top. Before
 legalisation at placement, every boundary register that global placement put beside another slice, or
 outside the spine strip, is moved level with the slice pins that it serves
 (``flow/cluster/place_boundary.tcl``), so that each one joins its slice's branch. Only cells in the
-outboard strips join the gap taps. After the tree, sinks more than 25 um from their leaf driver get a
-buffer beside them, and the leaves are padded with BUFx2 chains up to the slice registers' arrival, the
+outboard strips join the gap taps. Before the tree, each clock gate whose flops lie more than 40 um apart
+(Manhattan span of a group) gets a copy for each further group of its flops within 40 um, with the same
+clock, enable and test enable, and every gate stands at the centre of its group. The placer spreads a
+gate's 32 visibility flops over the spine, the column gaps and the outboard strips when the spine is full:
+in the first pass of run R9 one gate's flops reached from x = 54 to 188 um, and its tree clocked them up
+to 487 ps at SS, 75 ps after every other spine flop. With the copies (91 of them on that placement) the
+spine's flops lay within 357 to 412 ps at the tree stage. After the tree, sinks more than 25 um from their
+leaf driver get a buffer beside them, and the leaves are padded with BUFx2 chains up to the slice
+registers' arrival, the
 mean of the four slice pins plus the slice registers' insertion from their pin as flat timing sees it
 (234 ps, set by ``SLICE_LATENCY_SS`` in the Makefile); sinks that share a net with tree buffers get
 their own pads. The four slice-branch taps are aimed one pad step (22 ps at SS, ``CLUSTER_BOUNDARY_LEAD``)
@@ -649,8 +670,9 @@ figures come out slightly larger. They are estimates for the hold budgets below,
 gives the measured values at both corners.
 
 The slice clock pin's FF figure is the exception: it is a budget that flat timing checks, and it is taken
-from the H as built rather than from the cell ratio. The H is four BUFx12 stages and about 250 um of M6 and
-M7 wire at double spacing from the port to each pin, and its wire does not scale with the corner. In run E1
+from the H as built rather than from the cell ratio. The H is four buffer stages (a BUFx12f root and
+three BUFx12) and about 250 um of M6 and M7 wire at double spacing from the port to each pin, and its wire
+does not scale with the corner. In run E1
 the four pins arrived at 170.7 to 172.4 ps at SS and 106.3 to 107.7 ps at FF, a ratio of 0.624, against
 the 0.6 of the first estimate, which had put the FF window at 99 to 105 ps. The window is therefore
 170 x 0.624 = 106 ps at FF, with the same 6 ps width; the SS window is unchanged. Both windows hold
@@ -813,6 +835,13 @@ Scan shift. The top gives every scan port 40% of the 10 ns period outside the cl
 reach the south end of the spine through up to 250 um of spine wiring, so the slice's scan and other ports
 get 4,500 ps outside the slice in the ``shift`` mode. Of these, 4,000 ps lie outside the cluster and
 500 ps are left for the top's wiring.
+
+The scan inputs of the northern slices run from the ports at the spine's south end for up to 150 um, and
+the slice's first hold buffer behind ``scan_in`` is a BUFx2. With a BUFx2 port buffer the slew at the slice
+pin reached 347 ps, that hold buffer took 179 ps, and the path to the scan flop's SI pin missed setup in the
+functional mode by 4.3 ps flat (run R8). Each top port that feeds a slice pin 40 um away or more therefore
+gets a BUFx4f port buffer and a BUFx4f repeater beside the slice pin
+(``flow/cluster/place_boundary.tcl``).
 
 Power grid and static IR drop
 -----------------------------

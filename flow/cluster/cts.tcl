@@ -62,6 +62,91 @@ proc beside_slice {k y} {
   return [expr {$y >= [$box yMin] / double($dbu) - 5.0 && $y <= [$box yMax] / double($dbu) + 5.0}]
 }
 
+# ---- clock gates
+# The placer spreads a gate's 32 visibility flops over the spine, the gaps and the outboard strips when
+# the spine is full. One such gate in a first pass of run R9 had flops from x = 54 to 188 um, and its
+# tree reached them 75 ps after the spine's other flops. Each gate whose flops spread over more than
+# 40 um therefore gets a copy, on the same clock, enable and test enable, for each further group of
+# flops within 40 um of one another, and each gate stands at the centre of its group.
+set gate_reach 40.0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [um $x] [um $y] $iterm]
+    }
+  }
+  set clusters {}
+  foreach sink [lsort -real -index 0 $sinks] {
+    lassign $sink x y
+    set placed 0
+    for {set c 0} {$c < [llength $clusters]} {incr c} {
+      lassign [lindex $clusters $c] x0 y0 x1 y1 members
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 + $ny1 - $ny0 <= $gate_reach} {
+        lset clusters $c [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $sink]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y $x $y [list $sink]]
+    }
+  }
+  if {[llength $clusters] < 2} continue
+  set clusters [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 4]] - [llength [lindex $b 4]]}}}} $clusters]
+  set clock [[$inst findITerm CLK] getNet]
+  set enable [[$inst findITerm ENA] getNet]
+  set test [[$inst findITerm SE] getNet]
+  set copy 0
+  foreach cluster $clusters {
+    set members [lindex $cluster 4]
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 0]}]
+      set sy [expr {$sy + [lindex $member 1]}]
+    }
+    set cx [expr {round($sx / [llength $members] * $dbu)}]
+    set cy [expr {round($sy / [llength $members] * $dbu)}]
+    if {$copy == 0} {
+      $inst setLocation $cx $cy
+    } else {
+      set gate [odb::dbInst_create $block $master "[$inst getName]_copy$copy"]
+      [$gate findITerm CLK] connect $clock
+      [$gate findITerm ENA] connect $enable
+      [$gate findITerm SE] connect $test
+      set net [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $gate setLocation $cx $cy
+      $gate setPlacementStatus PLACED
+      incr gate_copies
+    }
+    incr copy
+  }
+}
+puts "clock: $gate_copies copies of clock gates beside their flops"
+global_connect
+
+# Gates of groups whose flops lie alike came out on one point, and the tree builder then left one of
+# two coincident sinks unconnected. Legal sites keep every sink apart.
+detailed_placement
+
 # ---- sinks by branch
 set clock_net [[$block findBTerm clk] getNet]
 set groups [dict create]
