@@ -2174,7 +2174,10 @@ module ocu_tb;
     directed_defaults();
     wait_cycles(SWEEP_WINDOW + 20);
     if (part != "all") begin
-      late_beats();
+      if (part == "readout_stream")
+        readout_stream();
+      else
+        late_beats();
       drain();
       return;
     end
@@ -2493,6 +2496,7 @@ module ocu_tb;
       probe_listed();
     end
     late_beats();
+    readout_stream();
     drain();
   endtask
 
@@ -2581,6 +2585,90 @@ module ocu_tb;
       else if (ends[query].returned != ends[query].sum)
         fail($sformatf("late beats, %s: slot %0d returned %0d, expected %0d with the %0d samples taken after its end beat and before its QUERY_END; a beat after the end beat and before the readout counts with the same query",
                        where, slot, ends[query].returned, ends[query].sum, $countones(mask)));
+    end
+  endtask
+
+  // Sample beats of another slot, offered on a link in every cycle, must not hold back a readout, and
+  // each readout may cost the link one beat. Round 0 streams on no link and gives the quiet retire time.
+  // A streamed retire may take one cycle more than a quiet one, for the beat that the slice holds in the
+  // cycle before its readout, and the bound allows one cycle beyond that. The beat count allows two beats
+  // for the edges of the stretch.
+  task automatic readout_stream();
+    int stream_slot = 40;
+    int length = 400;
+    int slack = 2;
+    int quiet_latency = 0;
+    wait_settled(1000);
+
+    for (int round = 0; round < 3; round++) begin
+      bit [3:0] links = round == 0 ? 4'b0000 : (round == 1 ? 4'b0001 : 4'b1111);
+      int first;
+      int results;
+      int worst = 0;
+      int lost = 0;
+      int already [4];
+
+      // end beats of four queries
+      cmd_queue.push_back(cmd_begin(stream_slot));
+      for (int j = 0; j < 4; j++) begin
+        cmd_queue.push_back(cmd_begin(41 + j));
+        for (int k = 0; k < 4; k++)
+          push_count(k, 41 + j, 3 * j + k, 1'b1);
+      end
+      wait_quiet(500);
+      first = ends.size();
+      results = n_qr;
+      for (int k = 0; k < 4; k++)
+        already[k] = n_link_beats[k];
+
+      // stream, with a QUERY_END every 60 cycles
+      for (int i = 0; i < length; i++) begin
+        for (int k = 0; k < 4; k++)
+          if (links[k] && dr_queue[k].size() < 2)
+            push_samples(k, stream_slot, random_mask(), 1'b0);
+        if (i % 60 == 40 && i < 280)
+          cmd_queue.push_back(cmd_end(41 + i / 60, 640 + i / 60));
+        step();
+      end
+      results = n_qr - results;
+
+      // results within the stream
+      for (int j = 0; j < 4; j++) begin
+        end_t q;
+        int latency;
+        string seen;
+        if (first + j >= ends.size()) begin
+          fail($sformatf("readout stream, links %b: QUERY_END of slot %0d not taken", links, 41 + j));
+          continue;
+        end
+        q = ends[first + j];
+        latency = q.done ? q.retired - q.accepted : cycle - q.accepted;
+        seen = q.done ? "result on qr_" : "no result";
+        worst = latency > worst ? latency : worst;
+        if (round > 0 && latency > quiet_latency + slack)
+          fail($sformatf("readout stream, links %b: slot %0d %s %0d cycles after its QUERY_END, bound %0d (quiet retire %0d plus %0d); beats of other slots must not hold back a readout",
+                         links, q.slot, seen, latency, quiet_latency + slack, quiet_latency, slack));
+      end
+      if (round == 0)
+        quiet_latency = worst;
+
+      // beats taken during the stream
+      for (int k = 0; k < 4; k++)
+        if (links[k]) begin
+          int taken = n_link_beats[k] - already[k];
+          lost = length - taken > lost ? length - taken : lost;
+          if (taken < length - results - 2)
+            fail($sformatf("readout stream, links %b: link %0d took %0d of %0d beats with %0d readouts, at least %0d expected; a readout costs the link one beat at most",
+                           links, k, taken, length, results, length - results - 2));
+        end
+      note($sformatf("readout stream, links %b: %0d results, retire %0d cycles at most, up to %0d beats of %0d lost on a link",
+                     links, results, worst, lost, length));
+
+      // close the stream slot
+      for (int k = 0; k < 4; k++)
+        push_count(k, stream_slot, k, 1'b1);
+      cmd_queue.push_back(cmd_end(stream_slot, 650));
+      wait_settled(2000);
     end
   endtask
 
