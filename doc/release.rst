@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of Llandovery-OCU is commit 1594d1e. It was built by run R3, one ``make signoff`` from a clean
 clone of that commit with an empty ``build/``, an empty HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6``, and
-its hand-off views by ``make handoff`` on the same build. The runs are recorded in *Release runs R0 to R8*, and the tables of
+its hand-off views by ``make handoff`` on the same build. The runs are recorded in *Release runs R0 to R9*, and the tables of
 flat timing and the clock in *Flat timing and clock tables, run R3*. Figures that rest on the SRAMs'
 typical-only Liberty or power are estimates.
 
@@ -150,7 +150,7 @@ slice, the release 1.0 top, the changed top (``ocu_cluster_eco``) and the releas
 patched RTL (``ocu_cluster_eco_bench_1_0``), and the project's own checks on both tops.
 
 Release run R7 is one ``make signoff`` from a clean clone of 351a308 with an empty ``build/``, an empty
-HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6`` (3 h 3 min, exit status 0; *Release runs R0 to R8*). It gave:
+HOME and ``FLOW_THREADS=6 SIGNOFF_CORES=6`` (3 h 3 min, exit status 0; *Release runs R0 to R9*). It gave:
 
 ::
 
@@ -236,7 +236,7 @@ How release 1.1 was built
 -------------------------
 
 From commit bff9d4b on, the bit is part of the RTL and the bench, and from 5a267b7 on the layout is built
-from them (run R8 in *Release runs R0 to R8*, not signed off). The ECO of release 1.1 stays in ``eco/`` outside the build and CI: the patches
+from them (run R8 in *Release runs R0 to R9*, not signed off). The ECO of release 1.1 stays in ``eco/`` outside the build and CI: the patches
 ``eco/rtl.patch`` and ``eco/tb.patch``, the stage script ``eco/speculate_disable.tcl`` and the sign-off
 configurations in ``eco/signoff``. They run at commit 7208292 with ``make eco-top``, ``make eco-gds``,
 ``make eco-checks`` and ``make eco-handoff`` there, which applied the patches to a copy of the RTL in

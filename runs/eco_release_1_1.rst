@@ -5,7 +5,7 @@ The ECO stage of release 1.1 (``make eco-top``, *Design plan*, section Release 1
 release run R3's build, which holds release 1.0's final top (commit 1594d1e), and the sign-off
 configuration ``ocu_cluster_eco`` and the project's own checks were run on its output. These are trials
 on the working build, at 4 threads beside other jobs. The release run of 1.1 is run R7, a clean clone of
-351a308 (section Run R7 below, and *Release runs R0 to R8*).
+351a308 (section Run R7 below, and *Release runs R0 to R9*).
 
 The edit
 --------
@@ -219,7 +219,7 @@ contexts. The clock figures are release 1.0's (skew 80.3 ps at SS and 49.8 ps at
 Run R6
 ------
 
-The stage ran once more in run R6 (*Release runs R0 to R8*), on a release 1.0 top that a later clean
+The stage ran once more in run R6 (*Release runs R0 to R9*), on a release 1.0 top that a later clean
 build gave, with setup +1.8 ps at SS in sign-off against +15.9 ps on run R3's. The edit was the same
 (4 registers, 13 gates), hold repair needed one buffer instead of three, and 38 nets were routed in one
 round with 35,736 held wires unchanged and 239 markers in the changed region before and after. Sign-off
@@ -257,7 +257,7 @@ on the release 1.0 top). The stage's own setup figure went from +0.9 to +1.8 ps.
 Run R7
 ------
 
-Release run R7 (a clean clone of 351a308, *Release runs R0 to R8*) rebuilt run R6's release 1.0 top byte
+Release run R7 (a clean clone of 351a308, *Release runs R0 to R9*) rebuilt run R6's release 1.0 top byte
 for byte, and its ECO stage gave trial G1's figures and a ``final.odb`` equal to trial G1's byte for byte:
 18 cells added, 38 nets routed in one round, 35,736 held wires unchanged, 239 markers in the changed
 region before and after, setup +1.8 ps at SS and hold +2.6 ps at FF on the layout's extraction. Sign-off

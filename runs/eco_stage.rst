@@ -129,7 +129,7 @@ Open
 Swap in place on run R1's routed top
 ====================================
 
-Run R1's routed top (commit 398c07a, *Release runs R0 to R8*) missed setup by 24.7 ps at SS on one
+Run R1's routed top (commit 398c07a, *Release runs R0 to R9*) missed setup by 24.7 ps at SS on one
 path, and the stage met a repair for the first time in a ``make signoff``. The repair swapped one cell
 to a faster threshold flavour. The stage took that for a resize, routed the cell's 4 nets and 351
 neighbours again, and stopped on 31 new layout markers (40 corner spacing, 268 end-of-line keep-out, 66
@@ -326,6 +326,6 @@ Release run R6 met the repair path with new cells on a clean build (10 buffers f
 the changed nets with release 1.1's route procedure (*ECO route on the routed top*): only the nets whose
 pins changed are routed, in rounds in sessions of their own, with every other wire held word for word.
 On run R6's build the stage then routed 17 nets in one round with no new marker, and its layout check
-of the whole top found 431 markers before and 430 after (*Release runs R0 to R8*). The DRT-1231 release
+of the whole top found 431 markers before and 430 after (*Release runs R0 to R9*). The DRT-1231 release
 of the old route is gone, and the procedure stops on such a failure instead.
 

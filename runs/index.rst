@@ -325,6 +325,28 @@ is left free.
      - 0
      - 0 (router and decks)
      - 1,977.4 / 4,795.0
+   * - run R9, first pass of the top
+     - a80a5b1
+     - ocu_cluster
+     - clock tree: spine flops 357.2 to 486.7 ps at SS, a clock gate's flops spread over 134 um; stopped in
+       global routing
+     - +40.8 (tree stage)
+     - 0
+     - +9.5 (tree stage)
+     -
+     -
+     - 4,653.8 (tree stage)
+   * - run R9, both levels
+     - a80a5b1 (slice), 08e3af2 (top)
+     - ocu_slice, ocu_cluster
+     - SIGNOFF PASS at both levels (record runs at e6d3ff7 and 7ab74c5); flat timing misses the FF window
+       of three slice clock pins by up to 1.2 ps
+     - +34.5 / +26.6 (sign-off), +25.2 (flat)
+     - 0
+     - +9.1 / +7.6 (sign-off), +7.7 (flat)
+     - 0
+     - 0 (router and decks)
+     - 1,963.0 / 4,845.4
 
 .. toctree::
 
@@ -344,4 +366,5 @@ is left free.
    release_runs
    measure_tables_r3
    measure_tables_r8
+   measure_tables_r9
    mutants

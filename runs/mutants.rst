@@ -2,10 +2,12 @@ Mutants and their survivors
 ===========================
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic at each
-level. The draw follows the text of the RTL, which has not changed since the first run, so every run
-below judged the same mutants. The first run is from a clean clone of commit 689f5e8 (``bash .ci/run``).
-The runs of commits cad911d and eff959a were made with ``signoff run --only mutants -j 2`` on each
-level, the second together with lock, design, bench and coverage, which all passed.
+level. The draw follows the text of the RTL, which did not change from the first run until commit
+23a3ada, so every run of the first table judged the same mutants. The repaired RTL of commit 23a3ada
+gives a draw of its own (section The repaired RTL's draw, below). The first run is from a clean clone
+of commit 689f5e8 (``bash .ci/run``). The runs of commits cad911d and eff959a were made with ``signoff
+run --only mutants -j 2`` on each level, the second together with lock, design, bench and coverage,
+which all passed.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,47 @@ the third command to be taken before ``cmd_ready`` falls, which the interface al
 require, and the part fails loudly if that stops happening. Gatesim with the new part passed in
 run R6 (24 of 24 items on the changed top), and the release 1.0 bench, which is frozen, still lets this
 mutant through.
+
+The repaired RTL's draw
+-----------------------
+
+The repairs of commit 23a3ada changed the text of ``ocu_sample_count``, ``ocu_dr_in`` and the spine's
+retire and ``fe_`` logic, so the draw changed with them. Each run below is a full ``signoff run`` of the
+slice, with the bench of the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - run R8, bench of 23a3ada
+     - run R9, bench of a80a5b1
+     - run R9 record, bench of e6d3ff7
+   * - all modules
+     - 27 of 30 (survivors 3, 6 and 8)
+     - 28 of 30 (survivors 3 and 8)
+     - 28 of 30 (survivors 3 and 8)
+   * - control logic
+     - 17 of 20 (survivors 100, 102 and 105)
+     - 18 of 20 (survivors 100 and 105)
+     - 19 of 20 (survivor 100)
+
+Survivors 3, 8 and 100 are those of the first draw, with the findings above. Survivors 6 and 102 drop
+the match of a sample beat of the asked slot in ``ocu_dr_in`` (its second half and its buffer), and the
+bench parts added after commit 23a3ada (``late_beats`` among them) catch both.
+
+Survivor 105 holds ``slot_busy_next`` at 1 in the term that sets ``sample_hold``, so the slice never
+holds sample beats in the cycle before its readout. The readout then waits for a cycle without a beat,
+and a stream of beats of other slots delays the query's result until the stream stops, against the
+rule that a readout costs the link at most one beat. No run offered beats in every cycle for long
+enough. The ``readout_stream`` part of ``+test=meet`` (commit 69a4b88) offers sample beats of another
+slot on one link and then on all four in every cycle for 400 cycles, ends four queries meanwhile, and
+requires each result within the quiet retire time plus 2 cycles and each link to lose at most one beat
+a readout. On a copy of the RTL with the mutant made by hand it fails::
+
+   BENCH FAIL cycle 1157: readout stream, links 0001: slot 41 no result 360 cycles after its QUERY_END, bound 17 (quiet retire 15 plus 2); beats of other slots must not hold back a readout
+
+On the RTL the results came within 16 cycles, and each streamed link lost 4 beats of 400 for the
+4 readouts.
+
+At the top, the record run of commit 7ab74c5 caught 29 of 30 mutants and 19 of 20 in control logic, with
+survivors 7 and 94 of the findings above.

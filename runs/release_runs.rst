@@ -1,4 +1,4 @@
-Release runs R0 to R8
+Release runs R0 to R9
 =====================
 
 Each run is one ``make signoff`` from a clean clone with an empty ``build/``, an empty HOME and
@@ -567,3 +567,105 @@ through all 20 chains, and the floorplan and scan check (1,327 items, slice util
 floorplan, channels 10.044 um). Flat timing and the tables, run again at commit 5484653 on run R8's
 databases, give the same two misses and the tables of *Flat timing and clock tables, run R8*. Run R8 is
 not a release: no hand-off was written from it.
+
+Run R9: held outline, register names, the H root, scan inputs and clock gates
+------------------------------------------------------------------------------
+
+Run R9 answers run R8's misses with five flow changes and no change of RTL or constraints:
+
+- The slice outline is held at its size from RTL freeze, 76.464 x 106.920 um (the outline goal), and
+  the repaired RTL fills it to 52.2% at the floorplan.
+- The slice's register arrays are mapped one register a word before synthesis (``memory_collect`` and
+  ``memory_map`` in the canonicalize step). Left to synthesis, the arrays written in parallel came out
+  as wide words (``u_cull_in.fifo[0]`` and ``fifo[1]`` of 164 bits for eight words of 41), which the
+  ``rtl`` check could not pair in run R8. The slice now synthesizes to 14,048 cells (4,713.5 um2,
+  against 14,090 and 4,735.8 um2).
+- The H's root is a BUFx12f, which took 4.7 ps at SS and 2.6 ps at FF off the slice clock pins when
+  swapped into run R8's routed top.
+- A top port that feeds a slice pin 40 um away or more gets a BUFx4f port buffer and a BUFx4f repeater
+  beside the pin (eight scan inputs of slices 0 and 2).
+- A clock gate whose flops lie more than 40 um apart gets a copy for each further group (below).
+
+The slice was built from a clean clone of commit a80a5b1 with ``FLOW_THREADS=8``, an empty ``build/``
+and an empty HOME (``make slice-handoff``, 13:11 to 13:38), and signed off there while the top was
+built. The first pass of the top at a80a5b1 showed at the tree stage that the placer had spread the 32
+visibility flops of several clock gates over the spine, both column gaps and the east strip, one group
+from x = 54 to 188 um::
+
+   flop clock at ss: 5810 pins, mean 396.7 ps, 357.2 to 486.7 ps, spread 129.5 ps
+   largest clock-pin slew 70.1 ps
+
+Group 18 was clocked at up to 487 ps, 75 ps after every other spine flop, which would have broken the
+100 ps of skew across both levels. The pass was stopped in global routing. Commit 08e3af2 gives such a
+gate a copy beside each further group of its flops and legalizes the gates before the tree. A first
+version left the copies unlegalized, and two of them stood on one point, where the tree builder left a
+gate's clock pin unconnected and six flops unclocked. The clone was moved to 08e3af2 and the top was
+built again from the tree stage (14:19 to 16:32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ocu_slice
+     - ocu_cluster
+   * - synthesis (cells)
+     - 14,048
+     - 27,429
+   * - clock tree, setup at SS / hold at FF (ps)
+     - +26.0 / +9.5
+     - +21.0 / +9.3 (2,265 hold buffers, 91 gate copies, spine flops 357.4 to 412.2 ps)
+   * - global route
+     - +10.1 / +13.6
+     - +12.4 / +7.5
+   * - detailed route
+     - +34.5 / +10.3, 0 violations
+     - +24.2 / +6.6, 0 violations
+   * - ECO stage
+     -
+     - nothing to repair
+
+``signoff run`` of the slice at a80a5b1 failed only where ``signoff/pending`` still held the rows of
+run R8 (rtl and goals, "nothing fails under the pending row") and on ``record`` (wire length
+100,420 um against 103,020 recorded). With those rows removed, ``signoff run --record`` on run R9's build
+gave SIGNOFF PASS at both levels, the slice at commit e6d3ff7 and the top at commit 7ab74c5, which
+differ only in ``signoff/pending``, both with the bench's ``readout_stream`` part::
+
+   SIGNOFF PASS ocu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ocu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slice: setup +34.5 ps, hold +9.1 ps, die 8,175.5 um2, IR drop 0.463% (VDD), power 41.94 mW at TT
+(estimates at the SRAMs). Mutants 93.3% and 95.0% (survivors 3, 8 and 100, *Mutants and their
+survivors*). Top: setup +26.6 ps, hold +7.6 ps, die 43,596.7 um2 (goal 43,600), IR drop 1.522% (VDD),
+power 181.21 mW at TT (estimates at the SRAMs), 31,135 timed endpoints, mutants 96.7% and 95.0%
+(survivors 7 and 94). The records renewed ``runs/signoff.csv``.
+
+The project's own checks on run R9's databases:
+
+::
+
+   FLAT PASS func SS
+   FLAT FAIL func FF: u_slice0/clk: clock latency 109.1 ps, budget 106.0 ps within 6.0
+   FLAT FAIL func FF: u_slice1/clk: clock latency 110.2 ps, budget 106.0 ps within 6.0
+   FLAT FAIL func FF: u_slice3/clk: clock latency 109.9 ps, budget 106.0 ps within 6.0
+   FLAT PASS shift SS
+   FLAT FAIL shift FF: (the same three clock pins)
+   CLOCK PASS func SS / func FF / shift SS / shift FF
+   SHARES PASS
+   RESET PASS
+
+Flat timing met every path: setup +25.2 ps at SS and hold +7.7 ps at FF. The scan input path that
+missed by 4.3 ps in run R8 has 80.4 ps of setup (u_slice2), and the smallest port budget margin is
+3.9 ps (``dr_ready`` of u_slice2, maximum output delay). The slice clock pins arrive at 173.5 to
+174.9 ps at SS, inside the window of 165 to 175 ps, and at 109.0 to 110.2 ps at FF, three of them up to
+1.2 ps after the window of 103 to 109 ps. The BUFx12f root took 4.4 ps off the root's output at the
+tree stage, where the pins stood at 164.0 to 164.3 ps at SS (run R8: 170.3 to 170.5 ps), but the routed
+H came out slower than run R8's: from the tree stage's estimate to flat timing the pins gained 9.9 ps,
+against 3.1 ps in run R8. The H's delay therefore depends on its routing by more than the window's
+margin, and its routing is not held from run to run.
+
+The clock report gives 79.1 ps of skew across both levels at SS (run R8: 97.3 ps) and 54.2 ps at FF,
+and the largest insertion is 433.5 ps at SS. Cell shares: hold buffers 4.76% of the slice's cell area and
+5.67% of the top's, SLVT 24.06% and 23.14% of the cells. The reset simulation, the scan shift
+simulation through all 20 chains and the floorplan and scan check (1,327 items, slice utilization 52.19%
+at the floorplan) passed. The tables are in *Flat timing and clock tables, run R9*. No hand-off was
+written from run R9, and it is not a release.
