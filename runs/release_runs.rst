@@ -637,7 +637,9 @@ Slice: setup +34.5 ps, hold +9.1 ps, die 8,175.5 um2, IR drop 0.463% (VDD), powe
 (estimates at the SRAMs). Mutants 93.3% and 95.0% (survivors 3, 8 and 100, *Mutants and their
 survivors*). Top: setup +26.6 ps, hold +7.6 ps, die 43,596.7 um2 (goal 43,600), IR drop 1.522% (VDD),
 power 181.21 mW at TT (estimates at the SRAMs), 31,135 timed endpoints, mutants 96.7% and 95.0%
-(survivors 7 and 94). The records renewed ``runs/signoff.csv``.
+(survivors 7 and 94). The records renewed ``runs/signoff.csv``. ``signoff run --release`` on the same
+build at commit ae5d135 then gave SIGNOFF PASS for both levels, with ``record`` passed (29 and 30
+passed).
 
 The project's own checks on run R9's databases:
 

@@ -24,8 +24,9 @@ Both levels of run R9 are signed off: `signoff run --record` on run R9's build g
 `ocu_slice` (commit e6d3ff7) and for `ocu_cluster` (commit 7ab74c5). One budget of the design plan that
 the project's own flat timing checks is missed, and is listed in `signoff/pending`: three of the four
 slice clock pins arrive at 109.1 to 110.2 ps at FF, up to 1.2 ps after their window of 103 to 109 ps.
-Every path, crossing and port budget is met flat. No release was made from run R9 and no hand-off was
-written from it.
+Every path, crossing and port budget is met flat. The sign-off command's release mode (`signoff run
+--release`) passed both levels on the same build at commit ae5d135. No release was made from run R9,
+because of the listed miss, and no hand-off was written from it.
 
 The design carries these repairs, from commit 23a3ada on:
 
@@ -44,7 +45,7 @@ its repair, and the protocol models check the new order (`make model`). The RTL 
 Run R9 (runs/release_runs.rst) built the slice from a clean clone of commit a80a5b1 and the top in the
 same build at commit 08e3af2, from its clock tree stage on. Against run R8 it holds the slice outline at
 its size from RTL freeze, maps the slice's register arrays one register a word before synthesis (the
-`rtl` check pairs every register now), drives the H from a BUFx12f root, repeats the scan inputs of the
+`rtl` check passes now), drives the H from a BUFx12f root, repeats the scan inputs of the
 northern slices beside their pins (the scan input path that missed flat by 4.3 ps has 80.4 ps), and
 gives a clock gate a copy beside each group of its flops that the placer spread out (skew 79.1 ps, run
 R8 97.3 ps). The routed H came out slower than run R8's, so the root's gain did not reach the FF window.
