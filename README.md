@@ -132,9 +132,9 @@ with its checks, the floorplan and scan check, the hand-off manifest's fault cas
 placed on views of the placed slice (abstract LEF and one Liberty per corner with estimated parasitics,
 from `make slice-placed-views`), which are kept in `build/flow/ocu_slice/placed_views` apart from the
 hand-off views. Every other target uses the routed slice's hand-off views. The top's stages rerun when
-the view source changes, because their digests include the paths of the views. CI took 21.2 minutes
-on a clean clone of commit 69a4b88 with an empty HOME while run R9's top was routed beside it, and 28.6
-minutes on fafe9b0 while two sign-off runs shared the machine.
+the view source changes, because their digests include the paths of the views. CI took 20.7 minutes
+on a clean clone of commit ae5d135 with an empty HOME while sign-off runs shared the machine, and 21.2
+minutes on 69a4b88 while run R9's top was routed beside it.
 
 | command | what it does |
 |---|---|
